@@ -319,14 +319,17 @@ record whose inputs had fired = 0, fired is set in the written record, the
 label table flags the root, and ``rec_trigger`` gives one pulse (if enabled in
 CONTROL). A record whose inputs had fired already does not trigger again.
 
-The unit works in three stages: R1 issues the read on port A, R2 registers the
-read data at the SRAM pins, R3 combines, tests and writes on port B. A read does
-not see the two writes still in flight (the one on its own edge is undefined,
-the next one comes later), so R3 takes each operand from the newer of the two
-writes when their address matches, for both operands of a fold. A JOIN reads
-twice, so it uses two R1 cycles: the survivor in the first, the dead root in the
-second. A FRESH operation needs no read; when the head of the record queue is
-the first cycle of a JOIN, the first FRESH among the next three queued
+The unit works in four stages: R1 issues the read on port A, R2 registers the
+read data at the SRAM pins, R3 forwards and combines, and R4 makes the track
+test and writes on port B. A read does not see the three writes still in flight
+(the one in R4 on its own edge, and the two before it), so R3 takes each operand
+from the newest write whose address matches, for both operands of a fold. The
+fired bit of an operand forwarded from R4 is not final yet, so it is added from
+that write one cycle later. When R4 writes the word that R1 would read on the
+same edge, R1 does not enable port A and the operand comes from forwarding. A
+JOIN reads twice, so it uses two R1 cycles: the survivor in the first, the dead
+root in the second. A FRESH operation needs no read; when the head of the record
+queue is the first cycle of a JOIN, the first FRESH among the next three queued
 operations goes alongside it and is written in the cycle in which the JOIN
 writes nothing. A fresh label is named by no earlier operation, so this change of
 order is never seen.
@@ -435,11 +438,11 @@ labeler                                                3
 op queue                                               1
 merge unit                                             2
 record queue                                           1
-record unit and track test                             3
+record unit and track test                             4
 second read of a JOIN                                  1
 trigger register and alignment to ``rec_clk``          2
 output pad into 10 pF (4.2 ns at the slow corner)      0.6
-total                                                  19.0
+total                                                  20.0
 =====================================================  ============
 
 No entry hops, because the label table answers every look-up with a root, so
