@@ -118,13 +118,17 @@ For each column c of frame f the labeler does the following.
    order (a dropped run's hits are removed, so stored runs and stored labels
    always correspond).
 
-The frame f-1 word of column c+1 is read one cycle ahead of column c, and the
-words of columns c-1 and c are kept from the two columns before. The words of
-frame f-1 that column 0 needs are read in the cycles after column 19 of frame
-f-1 has been written.
+Each column c reads the frame f-1 word of column c+4, so a word is in the
+labeler four columns before it is needed, and its labels are resolved to roots
+through the label table as the word arrives. Columns 16 to 19 read words 0 to 3
+of their own frame for the next one, which were written long before. Reading
+ahead lets the 256-way root look-up and the smallest-root search run in their
+own stage, outside the one-cycle loop on the previous column's labels. A
+column that arrives in cycle t has its entries at the head of the op queue in
+cycle t+3.
 
 The labels that the labeler stores are roots as the label table saw them when
-the column was labeled, or fresh labels. Links made later leave them stale,
+their word was read, or fresh labels. Links made later leave them stale,
 and every reader resolves them again through the label table.
 
 Frame store
@@ -434,15 +438,14 @@ step                                                   core cycles
 =====================================================  ============
 pixel pad to FIFO write (one 10 ns pixel cycle)        1.4
 FIFO synchronizer and read                             4
-labeler                                                3
-op queue                                               1
+labeler and op queue                                   3
 merge unit                                             2
 record queue                                           1
 record unit and track test                             4
 second read of a JOIN                                  1
 trigger register and alignment to ``rec_clk``          2
 output pad into 10 pF (4.2 ns at the slow corner)      0.6
-total                                                  20.0
+total                                                  19.0
 =====================================================  ============
 
 No entry hops, because the label table answers every look-up with a root, so
