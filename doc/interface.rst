@@ -37,7 +37,9 @@ They arrive 1.0 ns (min) to 4.0 ns (max) after that clock edge at the pads of th
 board side, so they are captured on the next rising edge. One beat is one
 column; ``pix_frame`` marks column 0. A frame has 20 beats; beats after the 20th
 and before the next marker are dropped. Beats before the first marker after a
-reset are dropped. The pixel clock may stop between frames.
+reset are dropped. The pixel clock may stop between frames. A frame cut short
+by an early marker is allowed, but at most one frame in any twelve may be
+shorter than 20 beats, because the expiry of clusters counts frames.
 
 Record port
 ~~~~~~~~~~~
@@ -47,7 +49,10 @@ for the board at the next rising edge (output delay up to 6.0 ns into 10 pF).
 A record is 16 bytes, byte 0 first, each with ``rec_valid`` high for one cycle;
 bytes of one record are never interleaved with another. ``rec_trigger`` is
 high for one ``rec_clk`` cycle per trigger and is independent of ``rec_valid``.
-In reset both are low and ``rec_data`` is zero.
+Two triggers in a row give two consecutive high cycles, so the board counts
+cycles with ``rec_trigger`` high. In a core reset (``rst_n`` or the core soft
+reset) ``rec_valid`` and ``rec_trigger`` are low, ``rec_data`` is zero and
+``rec_clk`` stays low.
 
 =========  ==========  =====================================================
 bits       field       meaning
@@ -69,7 +74,9 @@ bits       field       meaning
 109:102    thi2
 110        fired       always 1 in a sent record
 118:111    root        the cluster's label when the record was last written
-127:119    zero
+124:119    order       per axis k, bit 2k: the low end (lo_k) was reached in the
+                       first frame; bit 2k+1: the high end (hi_k) was
+127:125    zero
 =========  ==========  =====================================================
 
 The axes and the rules that fill these fields are in the specification. Frame
@@ -94,11 +101,13 @@ bits       request
 =========  ================================================================
 
 The response has the same layout: bit 31 and the address of the request it
-answers, and in bits 15:0 the register's value after the request (the read
-value, or the value written). The board shifts 32 bits, raises ``ring_latch``
-for one edge, and reads the response while it shifts the next request in.
-Latches must be at least 32 edges apart. The first response after reset reads
-as zero.
+answers, and in bits 15:0 the register's value just after the request was
+carried out (for a write to STATUS, the flags left after clearing; for a
+read-only or unlisted address, its value as read). The board shifts 32 bits,
+raises ``ring_latch`` for one edge, and reads the response while it shifts the
+next request in, so a frame is 33 edges and latch edges are at least 33 edges
+apart. The first response after reset reads as zero. The ring domain leaves
+reset two ``ring_clk`` edges after ``rst_n`` rises; those edges do not shift.
 
 ========  ====================  ======  =====  ===============================================
 address   register              access  reset  meaning
@@ -112,7 +121,10 @@ address   register              access  reset  meaning
 0x03      STATUS                rw1c    0      sticky flags: bit 0 run dropped for credit,
                                                bit 1 label map empty, bit 2 record dropped,
                                                bit 3 pixel FIFO overflow, bit 4 column
-                                               dropped, bit 5 equivalence dropped
+                                               dropped, bit 5 equivalence dropped; bit 1
+                                               is also set while no label is FREE, and
+                                               bit 3 stays set until a core or pixel link
+                                               reset
 0x10      FRAMES                ro      0      frame markers seen
 0x11      RUNS                  ro      0      runs kept by the labeler
 0x12      RUNS_DROPPED          ro      0      runs dropped for op-queue credit
@@ -122,7 +134,10 @@ address   register              access  reset  meaning
 0x16      RECORDS_SENT          ro      0      records queued for the record port
 0x17      RECORDS_DROPPED       ro      0      records dropped on a full output queue
 0x18      COLUMNS_DROPPED       ro      0      beats beyond column 19
-0x19      FREE_LOW_WATER        ro      256    least number of free labels seen
+0x19      FREE_LOW_WATER        ro      256    least number of FREE labels seen (labels
+                                               waiting in the prefetch buffer are not
+                                               free, so it reads below 256 as soon as
+                                               the buffer has filled after reset)
 0x1a      ENTRIES               ro      0      op-queue entries retired by the merge unit
 0x7f      ID                    ro      0x7a01 chip identifier
 ========  ====================  ======  =====  ===============================================
@@ -163,9 +178,9 @@ a ring latch during a transfer                     the request completes in the 
 a record in mid-transfer at a core reset           ``rec_valid`` falls at once and the record is
                                                    lost; the next record after reset starts
                                                    with byte 0
-a beat in the first ``pix_clk`` cycle after the    dropped unless it carries a marker at least 2
-pixel link reset ends                              ``pix_clk`` cycles after the release
-records of two clusters that expire together       sent in the order of their labels (sweep
-                                                   order); the order between sweeps is the
-                                                   order of expiry
+the first beats after the pixel link reset ends    dropped up to the first marker; a marker
+                                                   sampled 2 or more ``pix_clk`` edges after the
+                                                   release is taken
+records of several expired clusters              the order is free: the sweep finds them in
+                                                   the order of its position, not of expiry
 =================================================  ==============================================

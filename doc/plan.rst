@@ -193,8 +193,16 @@ flagged       1      the root's record has fired the track test
 Every label's root entry points straight at its cluster's root, so a look-up
 takes one read and no entry ever hops through a chain of parents. A link that
 kills root d in favour of survivor s rewrites, in the same cycle, the root of
-every label whose root is d. The label table answers six look-ups each cycle,
-four for the labeler and two for the merge unit.
+every ROOT or CHILD label whose root is d. FREE and RESERVED labels are left
+alone, so a label that the prefetch takes in the same cycle keeps itself as
+its root. The label table answers six look-ups each cycle, four for the
+labeler and two for the merge unit.
+
+The flag is set by the record unit whenever it writes a record whose fired
+bit is 1, at the written root, and a link carries the dead root's flag to the
+survivor. Nothing clears it but freeing. A JOIN
+writes the survivor with the fired bits of both records, so a trigger that
+fired on a root just before it was linked still flags the survivor.
 
 A free map of 256 bits gives fresh labels. A prefetch buffer of eight labels
 takes the lowest free label of the map each cycle it has room. Taking a label
@@ -246,9 +254,10 @@ The merge unit takes one op-queue entry a cycle in two stages.
   root that M2 kills answers the survivor).
 * M2: for a fresh run, set the label to ROOT. If the entry carries an
   equivalence and the two roots differ, link the larger root under the smaller:
-  the dead root becomes CHILD, every label whose root is the dead root gets the
-  survivor, the survivor's flag becomes the OR of both flags, and the parent
-  table is written. The survivor's ``last`` becomes the entry's frame. Then hand
+  the dead root becomes CHILD, every ROOT or CHILD label whose root is the
+  dead root gets the survivor, and the parent table is written with the
+  survivor and the current frame number. A run sets ``last`` of its root (the
+  survivor for a JOIN) to the entry's frame, whatever the operation. Then hand
   the record unit one operation.
 
 ==========  ===================================  ===================================
@@ -290,7 +299,9 @@ bits       field       meaning
 109:102    thi2
 110        fired       the track test has held
 118:111    root        the cluster's root label when the record was written
-127:119    (zero)
+124:119    order       per axis k, bit 2k (low end first): tlo_k equals first;
+                       bit 2k+1 (high end first): thi_k equals first
+127:125    (zero)
 =========  ==========  ===================================================
 
 A run of frame t gives the record R(run): count is the run's length, first =
@@ -316,10 +327,14 @@ the entry has none. FRESH writes R(run).
 The track test is made on every record that the unit writes. Let L be the axis
 with the largest hi - lo, the lowest index on a tie. The test holds when
 count is at least TRACK_MIN_PIXELS (5 after reset), hi_L - lo_L + 1 is at least
-TRACK_MIN_SPAN (5 after reset), and tlo_L or thi_L equals ``first``, that is,
-one end of the cluster's long axis was there from its first frame and the
-arrival times do not decrease towards the other end. When the test holds on a
-record whose inputs had fired = 0, fired is set in the written record, the
+TRACK_MIN_SPAN (5 after reset), and one of the two order bits of axis L is set,
+that is, one end of the cluster's long axis was there from its first frame and
+the arrival times do not decrease towards the other end. A track whose pixels
+all arrive in one frame passes. The test sees only the two ends of the axis, so
+a cluster whose middle arrives after both ends (frames 1, 2, 2, 2, 1 along the
+axis) passes too. When the test holds on a
+record whose inputs had fired = 0 (including a fired bit that forwarding adds
+one cycle late), fired is set in the written record, the
 label table flags the root, and ``rec_trigger`` gives one pulse (if enabled in
 CONTROL). A record whose inputs had fired already does not trigger again.
 
@@ -339,8 +354,10 @@ writes nothing. A fresh label is named by no earlier operation, so this change o
 order is never seen.
 
 An output request for an expired flagged root takes an R1 slot ahead of the
-record queue. Its record goes to the output queue, or is dropped and counted in
-RECORDS_DROPPED when the queue is full, and the label table then frees the root.
+record queue, but never between the two reads of a JOIN. Its record goes to the
+output queue, or is dropped and counted in RECORDS_DROPPED when the queue is
+full, or is neither queued nor counted when CONTROL disables record output, and
+the label table then frees the root.
 
 Output queue and record port
 ----------------------------
@@ -453,10 +470,16 @@ the total holds for any chain of links. The bound is 22 cycles without queue
 contention.
 
 The merge unit retires one entry a cycle. The record unit needs one write per
-operation and reads once for ADD and twice for JOIN. A JOIN ends a cluster that
-a FRESH operation began, and FRESH needs no read, so over any stretch of time
-the reads do not exceed the operations, and the pairing of a FRESH with the
-first cycle of a JOIN lets both ports run at one access a cycle.
+operation and reads once for ADD and twice for JOIN. A FRESH needs no read, and
+when one lies among the three operations behind a JOIN it travels with the
+JOIN's first read, so the pair takes two cycles for two operations. An unpaired
+JOIN takes two cycles. The record unit therefore needs, per frame, one cycle per
+operation plus one per unpaired JOIN plus one per output read. At 27 operations
+a frame the record queue absorbs the extra cycles of a burst of joins; joins
+that come far from any fresh label (fresh runs early in a frame, joins of older
+clusters late) lower the sustained rate below 27, to 27 / (1 + j) for a
+fraction j of unpaired joins. ``FIGURE ops_per_frame`` is measured on a workload
+with real joins.
 
 Slot budget per frame (27 core cycles):
 
@@ -508,7 +531,7 @@ lower half                  ``rc0``, ``rc1`` (R0, pins down) above ``rc2``,
 ==========================  ==================================================
 
 Halos are 20 um and the channels 150 to 200 um. The core clock pad stands by the
-south-west corner, so a trunk on the upper layers carries ``core_clk`` to a tap
+south-west corner, so a trunk on Metal4 and Metal5 carries ``core_clk`` to a tap
 near the core centre, from which the tree reaches the SRAM clock pins and
 flops. The SRAM read path binds timing (5.3 ns clock to output at the slow
 corner), so read data is registered at the pins. The SRAMs sample their inputs
@@ -525,9 +548,12 @@ The core ring and grid are on TopMetal1 and TopMetal2, with Metal1 rails and
 Metal5 straps across the SRAMs' Metal4 supply pins (VDD!, VDDARRAY!, VSS!).
 Signals route on Metal1 to Metal5. From the SRAM Liberty energies at the
 sustained rate (the four record SRAMs about 32 mW, the frame store 12 mW, the
-parent copies up to 9 mW) and about 16 mW of clock, the core draws about 65 mW
-at the typical corner, 55 mA over 8 VDD pads, against a 3% static drop. The
-straps over the record SRAMs are sized for about 7 mA each.
+parent copies up to 9 mW), about 16 mW of clock and about 20 mW of logic, the
+core draws about 90 mW at the typical corner, 75 mA over 8 VDD pads (under
+10 mA a pad), against a 3% static drop. These figures are estimates from
+Liberty energies and the sustained rate; the sign-off power run on the final
+netlist replaces them. The straps over the record SRAMs are sized for about
+7 mA each.
 
 Sizes and margins
 -----------------
@@ -539,7 +565,7 @@ labels                                      256
 label table flip-flops                      256 x 16 = 4,096
 free map and prefetch                       256 + 64
 op queue                                    16 x 42 bits
-record queue                                16 x 40 bits
+record queue                                16 x 41 bits
 output queue                                ``OUT_QUEUE_DEPTH`` x 128 bits
 logic cells planned                         about 31,000, ceiling 62,000
 ==========================================  ==========================

@@ -40,7 +40,8 @@ package trg_pkg;
 
   // record layout
   typedef struct packed {
-    logic [8:0] zero;
+    logic [2:0] zero;
+    logic [5:0] order;
     logic [7:0] root;
     logic       fired;
     logic [7:0] thi2;

@@ -409,9 +409,20 @@ module trg_record
     .holds      (track_holds)
   );
 
+  // order bits per axis
+  logic [5:0] order;
+
+  assign order[0] = r4_record.tlo0 == r4_record.first;
+  assign order[1] = r4_record.thi0 == r4_record.first;
+  assign order[2] = r4_record.tlo1 == r4_record.first;
+  assign order[3] = r4_record.thi1 == r4_record.first;
+  assign order[4] = r4_record.tlo2 == r4_record.first;
+  assign order[5] = r4_record.thi2 == r4_record.first;
+
   always_comb begin
     written = r4_record;
     written.fired = inputs_fired || track_holds;
+    written.order = order;
   end
 
   assign rc_b_en = r4_write;
@@ -431,6 +442,7 @@ module trg_record
   always_comb begin
     sent = r4_record;
     sent.fired = inputs_fired;
+    sent.order = order;
   end
 
   assign orec_data = sent;
