@@ -1,0 +1,70 @@
+# The project's own sign-off checks, on the layout that the sign-off command has judged
+
+include flow/macros.mk
+include tools/own.mk
+
+# Sign-off outputs
+OWN_SIGNOFF_OUT ?= build/signoff/llucmajor_trg
+OWN_DEF ?= $(OWN_SIGNOFF_OUT)/layout/final.def
+OWN_NETLIST ?= $(OWN_SIGNOFF_OUT)/layout/final.v
+OWN_SPEF_SLOW ?= $(OWN_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+OWN_SPEF_FAST ?= $(OWN_SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
+OWN_CURRENTS ?= $(OWN_SIGNOFF_OUT)/ir/VDD.current.csv $(OWN_SIGNOFF_OUT)/ir/VSS.current.csv
+OWN_SDC_FUNC ?= constraints/llucmajor_trg_func.sdc
+OWN_OUT ?= build/own
+
+# Kit views
+FLOW_HOME ?= /opt/orfs/flow
+OWN_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+OWN_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+OWN_TECH_LEF = $(OWN_PLATFORM)/lef/sg13g2_tech.lef
+OWN_LEFS = $(OWN_TECH_LEF) $(OWN_PLATFORM)/lef/sg13g2_stdcell.lef $(OWN_PLATFORM)/lef/sg13g2_io.lef \
+  $(OWN_PLATFORM)/lef/bondpad_70x70.lef $(SRAM_LEFS)
+OWN_SLOW_LIBS = $(OWN_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(OWN_KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib $(SRAM_SLOW_LIBS)
+OWN_FAST_LIBS = $(OWN_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(OWN_KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib $(SRAM_FAST_LIBS)
+
+.PHONY: own-checks clock-arrival hold-buffers current-density scan-shift
+
+own-checks: clock-arrival hold-buffers current-density scan-shift
+
+# Clock arrival at every SRAM pin and flop group, one corner a session
+clock-arrival: $(OWN_DEF) $(OWN_SPEF_SLOW) $(OWN_SPEF_FAST) $(OWN_SDC_FUNC)
+	mkdir -p $(OWN_OUT)
+	$(call clock_arrival,slow_1p08V_125C,$(OWN_SLOW_LIBS),$(OWN_SPEF_SLOW))
+	$(call clock_arrival,fast_1p32V_m40C,$(OWN_FAST_LIBS),$(OWN_SPEF_FAST))
+
+# Clock arrival at corner $(1), with Liberty files $(2) and parasitics $(3)
+define clock_arrival
+ARRIVAL_LEFS='$(OWN_LEFS)' ARRIVAL_LIBS='$(2)' ARRIVAL_DEF=$(OWN_DEF) ARRIVAL_SPEF=$(3) ARRIVAL_SDC=$(OWN_SDC_FUNC) \
+ARRIVAL_CORNER=$(1) ARRIVAL_MODE=func $(call own_layout_check,scripts/clock_arrival.tcl,$(OWN_OUT)/clock_arrival_$(1).log)
+sed -n '/^Clock arrival/,$$p' $(OWN_OUT)/clock_arrival_$(1).log | tee $(OWN_OUT)/clock_arrival_$(1).txt
+endef
+
+# Hold buffers against the standard-cell area
+hold-buffers: $(OWN_DEF)
+	mkdir -p $(OWN_OUT)
+	HOLD_LEFS='$(OWN_LEFS)' HOLD_DEF=$(OWN_DEF) $(call own_layout_check,scripts/hold_buffers.tcl,$(OWN_OUT)/hold_buffers.log)
+	sed -n '/^standard cells/,$$p' $(OWN_OUT)/hold_buffers.log
+
+# Supply current density against the technology LEF
+current-density: $(OWN_DEF) $(OWN_CURRENTS)
+	mkdir -p $(OWN_OUT)
+	timeout 1800 python3 scripts/current_density.py --def $(OWN_DEF) --tech-lef $(OWN_TECH_LEF) \
+	  $(foreach lef,$(filter-out $(OWN_TECH_LEF),$(OWN_LEFS)),--lef $(lef)) $(OWN_CURRENTS) \
+	  > $(OWN_OUT)/current_density.txt; status=$$?; cat $(OWN_OUT)/current_density.txt; exit $$status
+
+# Scan shift through every chain of the final netlist
+OWN_SCAN = $(OWN_OUT)/scan_shift
+OWN_SCAN_FILES = $(OWN_SCAN)/cells.v scripts/scan_shift/cell_models.v $(OWN_KIT)/sg13g2_io/verilog/sg13g2_io.v \
+  $(OWN_SCAN)/macros.v $(OWN_NETLIST) scripts/scan_shift/scan_shift_tb.sv
+
+scan-shift: $(OWN_NETLIST)
+	mkdir -p $(OWN_SCAN)
+	$(call own_cell_models,$(OWN_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib,$(OWN_SCAN)/cells.v)
+	SCAN_LEFS='$(OWN_LEFS)' SCAN_NETLIST=$(OWN_NETLIST) SCAN_TOP=llucmajor_trg SCAN_OUT=$(OWN_SCAN) \
+	$(call own_layout_check,scripts/scan_shift/trace_chains.tcl,$(OWN_SCAN)/trace.log)
+	grep '^chain' $(OWN_SCAN)/trace.log
+	$(call own_scan_simulation,$(OWN_SCAN_FILES),$(OWN_SCAN),$(OWN_SCAN)/simulation.log)
+	grep -E '^chain|^SCAN' $(OWN_SCAN)/simulation.log
