@@ -508,10 +508,13 @@ the longest pad-to-trigger latency without contention in core cycles.
 Floorplan
 ---------
 
-The die is about 2.37 mm square. The pads (17 of 80 um on the longest side,
-inside 140 um of seal ring and bond pad and 180 um corners) need a die of at
-least 2.0 mm. The core is sized from 692,600 um2 of SRAM and the synthesized
-and scan-replaced cell area at 53% utilization (the first synthesis fixes it).
+The pads (17 of 80 um on the longest side, inside 140 um of seal ring and bond
+pad and 180 um corners) need a die of at least 2.0 mm. The core is sized from
+692,600 um2 of SRAM and the synthesized and scan-replaced cell area at 53%
+utilization. The first synthesis of the whole RTL gave 1,156,000 um2 of cells
+with scan, so the core is (692,600 + 1,156,000) / 0.53 = 3.49 mm2, a square of
+1.87 mm, and the die 2.59 mm. The original estimate of 750,000 um2 of cells and
+a 2.37 mm die did not count the label table's look-ups.
 All SRAM pins lie on one long edge, so the SRAMs stand in face-to-face pairs
 around logic channels, and the data flows from west to east.
 
@@ -568,4 +571,6 @@ op queue                                    16 x 42 bits
 record queue                                16 x 41 bits
 output queue                                ``OUT_QUEUE_DEPTH`` x 128 bits
 logic cells planned                         about 31,000, ceiling 62,000
+logic cells at the first synthesis          57,342 (71,698 with buffers, ties,
+                                            pads and SRAMs), run 001
 ==========================================  ==========================
