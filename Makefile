@@ -7,6 +7,8 @@ SIGNOFF_CONFIG = signoff/llucmajor_trg.toml
 all: place
 
 include flow/flow.mk
+include models/model.mk
+include signoff/own.mk
 
 # Testbench, design checks and mutants under the sign-off command
 bench:

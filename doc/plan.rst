@@ -200,7 +200,8 @@ labeler and two for the merge unit.
 
 The flag is set by the record unit whenever it writes a record whose fired
 bit is 1, at the written root, and a link carries the dead root's flag to the
-survivor. Nothing clears it but freeing. A JOIN
+survivor. A flag that arrives for a root in the cycle in which M2 kills that
+root goes to the survivor. Nothing clears it but freeing. A JOIN
 writes the survivor with the fired bits of both records, so a trigger that
 fired on a root just before it was linked still flags the survivor.
 
@@ -231,6 +232,16 @@ label it judges:
 * CHILD: freed when the current frame number minus the link frame is at least
   12 (modulo 256).
 * FREE and RESERVED: nothing.
+
+Only one output request is outstanding at a time, and the sweep waits while
+it is, so it never meets a root whose record read is in flight and never asks
+for one record twice.
+
+An entry waits at most 16 entries in the op queue, 16 operations in the
+record queue and the stages between, about 40 core cycles or two frames, so the
+expiry of 12 frames leaves a margin of ten frames for a root whose last run is
+still on its way. The interface description limits short frames to one in
+twelve for the same reason.
 
 A sweep read whose word port B wrote in the same cycle, or in any cycle up to
 its judgement, is ignored and the label is judged again in the next pass. The
@@ -347,7 +358,8 @@ fired bit of an operand forwarded from R4 is not final yet, so it is added from
 that write one cycle later. When R4 writes the word that R1 would read on the
 same edge, R1 does not enable port A and the operand comes from forwarding. A
 JOIN reads twice, so it uses two R1 cycles: the survivor in the first, the dead
-root in the second. A FRESH operation needs no read; when the head of the record
+root in the second. The survivor is forwarded when its read passes R3, in the
+JOIN's first R3 cycle, which writes nothing, and held for the second. A FRESH operation needs no read; when the head of the record
 queue is the first cycle of a JOIN, the first FRESH among the next three queued
 operations goes alongside it and is written in the cycle in which the JOIN
 writes nothing. A fresh label is named by no earlier operation, so this change of
