@@ -63,3 +63,10 @@ printf '%s\n' \
   "log_file: equivalence.log" > $(1)/job.yaml
 cd "$$(realpath $(1))" && $(EQUIVALENCE_EXE) --config job.yaml > result.txt 2>&1; status=$$?; grep -h 'Verdict' result.txt; exit $$status
 endef
+
+# Every program that the flow and checks call must be installed
+.PHONY: tools-check
+tools-check:
+	@for program in $(SYNTH_EXE) $(LAYOUT_EXE) $(EQUIVALENCE_EXE) signoff verilator openroad klayout; do \
+	  command -v $$program >/dev/null || { echo "missing program: $$program"; exit 1; }; \
+	done
