@@ -21,8 +21,18 @@ function:
 early: $(FLOW_WORK)/global_place/check.log
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_WORK)/global_place/$(FLOW_TOP).def --out build/signoff/early
 
-# What CI runs on every landing
-ci: function global-place equivalence early floorplan-check
+# What CI runs on every landing; each step is run and counted, and any failure fails
+CI_STEPS = tools-check function global-place equivalence place early floorplan-check
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf build/flow build/signoff

@@ -1,0 +1,185 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and
+saw only the requirements and the plan. Each finding below is a case that
+fails on the plan as it stood, with the change that answers it and the test or
+run that covers it. A second reading of the plan found six more cases (S1 to
+S6), which changed the label table and the record unit. Each row's test names a
+testbench run (``make bench``; ``tb/README.rst`` lists what each run checks) or a
+flow run in ``runs/``.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 35 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Expiry read each root's last frame from the record SRAM on idle read
+       slots only. At 27 entries a frame there are none, so nothing expired and
+       the free map emptied in about 10 us.
+     - high
+     - A label table in flip-flops holds each root's last frame, and a sweep
+       finds expired clusters without record reads.
+     - run ``test=workload``
+   * - R2
+     - A descending sweep could not free a label two links below its root
+       (12 to 9 to 5), which then leaked.
+     - high
+     - Every label's root entry points straight at the root, and children are
+       freed twelve frames after their own link, so depth plays no part.
+     - run ``test=chains``; message model
+   * - R3
+     - Forwarding matched parent values. A read and a write of one SRAM word on
+       one edge is undefined, and a garbage value could join the wrong cluster.
+     - high
+     - No look-up reads a parent word any more. The sweep never reads a word on
+       the edge it is written and ignores any word written before its
+       judgement. The SRAM model returns X and fails an assertion on a
+       same-edge read and write.
+     - run ``test=chains`` (labels 9 and 3 across columns c-1 to c+1); every
+       run, through the SRAM model's assertion
+   * - R4
+     - The record unit read a root's record before the two updates ahead of it
+       were written, so a one-pixel track over five columns ended with 3 of 5
+       pixels.
+     - high
+     - Two-deep address-matched forwarding into the combine stage for both
+       operands of a fold; a read on the edge of a write to its word is not
+       issued at all.
+     - run ``test=directed`` (five-column track)
+   * - R5
+     - One equivalence per entry lost a union when a run touched three labels.
+     - high
+     - A run with k distinct labels gives k-1 entries, at most four
+       equivalences a column.
+     - run ``test=directed`` (three clusters)
+   * - R6
+     - After a reset or an early marker, old frame-store words were read as
+       frame f-1.
+     - high
+     - Slot-valid vector cleared by rst_n and the core soft reset; a short
+       frame leaves its slot invalid; the core restarts at a marker; fresh
+       labels write their record whole.
+     - runs ``test=resets``, ``test=directed`` (early marker); gate-level runs
+       from random starts
+   * - R7
+     - A full op queue dropped an entry after its run had a label and was
+       stored.
+     - high
+     - The labeler keeps credit and drops a run before it takes a label; its
+       hits are removed from the stored word; drops are counted.
+     - run ``test=overload``
+   * - R8
+     - Housekeeping ran on idle slots only, so labels lived too long at half
+       load.
+     - high
+     - The sweep has its own SRAM ports and visits two labels a cycle; the slot
+       budget and the fresh-label rate are in the specification; an empty map
+       drops and counts.
+     - runs ``test=workload`` and ``test=shower`` (low-water mark)
+   * - R9
+     - In scan shift the reset synchronizers and soft-reset bits cleared the
+       chains.
+     - high
+     - In test mode the synchronizer wrapper passes rst_n through and the soft
+       resets are forced off.
+     - scan-shift simulation on the final netlist (next milestone)
+   * - R10
+     - The 22-cycle budget left out hops and the pad; a four-level chain took
+       23 to 26 cycles.
+     - high
+     - Look-ups answer roots at once, so no entry hops at any depth; the budget
+       counts the pad and the second read of a join.
+     - run ``test=chains`` (``FIGURE trigger_cycles``)
+   * - R11
+     - A fold needs a second record read, so 27 joins a frame need more slots
+       than the frame has.
+     - medium
+     - See S6.
+     - run ``test=workload`` (``FIGURE ops_per_frame``)
+   * - R12
+     - The output pads' Liberty capacitance limit lies below the 10 pF board
+       load.
+     - medium
+     - 10 pF stays in the constraints; the pads' outside pins are listed as
+       macro pins held to their tables.
+     - sign-off electrical check (next milestone)
+   * - R13
+     - The SRAMs' internal clock delay was taken as zero.
+     - high
+     - Internal delay per corner is the middle of the address setup and hold
+       window; the tree clocks SRAM pins early.
+     - clock-arrival table (next milestone)
+   * - R14
+     - The power estimate was below what the SRAMs alone draw.
+     - medium
+     - Power derived per SRAM from Liberty energies, about 65 mW typical.
+     - sign-off power and IR drop (next milestone)
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 35 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A hot pixel holds root 0 for ever. A side run takes a fresh label and is
+       linked under 0, and the pattern repeats every 20 frames. The sweep
+       freed a child only when its root was dead, so each repeat lost a label
+       and the map emptied after 255 repeats.
+     - high
+     - A child is freed twelve frames after its own link, whatever its root
+       does. The labeler resolves labels to roots before storing them, so no
+       stored word names a child after its link.
+     - run ``test=reuse``
+   * - S2
+     - The merge unit wrote frame f-1 labels back after frame f had read them,
+       under backlog and even at the end of every frame.
+     - high
+     - The labeler stores its own labels with the hits at once, and every
+       reader resolves them through the root table.
+     - runs ``test=workload``, ``test=overload``
+   * - S3
+     - The sweep could free a flagged root before its record had been read for
+       the output queue, and the track was lost.
+     - high
+     - A flagged root is freed only when the record unit reports its record
+       queued or counted as dropped.
+     - run ``test=overload`` (flagged expiry with full queues)
+   * - S4
+     - Scan capture was timed in no mode, so paths between the former domains
+       could fail hold on the tester.
+     - high
+     - The clock muxes follow test_mode alone, and the shift mode is timed
+       with scan_en free, which covers capture too.
+     - timing of the ``shift`` mode at both corners (next milestone)
+   * - S5
+     - A two-hop join took 23 cycles and longer chains more.
+     - high
+     - The root table in flip-flops answers every look-up with a root, so no
+       entry hops; the fold's second read is in the budget (20 cycles).
+     - run ``test=chains`` (``FIGURE trigger_cycles``)
+   * - S6
+     - Joins need two record reads, so 27 joins a frame take 54 cycles and the
+       op queue overflows, while ``ops_per_frame`` was measured on traffic
+       without joins.
+     - high
+     - A record queue of 16 sits ahead of the record unit; a FRESH write
+       travels with the first read of a JOIN, so reads and writes each run at
+       one a cycle; joins never outnumber the fresh labels that began their
+       clusters. ``ops_per_frame`` is measured on traffic with joins.
+     - run ``test=workload``
