@@ -69,7 +69,9 @@ set_output_delay -clock rec_clk -min 0.0 $record_outputs
 
 # The record registers load only on the core edge that raises rec_clk, so an
 # output has two core periods until the board's next rec_clk edge. The hold
-# check stays on the rec_clk edge that the launching core edge raises.
+# check stays on the rec_clk edge that the launching core edge raises. The
+# testbench's record-port monitor asserts in every run that these outputs
+# change only on rising edges of rec_clk.
 set_multicycle_path 2 -setup -start -from [get_clocks core_clk] -to [get_clocks rec_clk]
 set_multicycle_path 1 -hold -start -from [get_clocks core_clk] -to [get_clocks rec_clk]
 
