@@ -1,0 +1,947 @@
+// Traffic and checks of each run
+
+  // tiles of the sustained workload: in each even column, bands of three rows are born as two
+  // pixels, joined by a three-pixel run in the next frame, continued for four frames and left
+  // empty for one, so that every band gives one entry a frame on average
+  function automatic frame_t tile_frame(int t, int bands);
+    frame_t f;
+    f = '0;
+    for (int i = 0; i < 10; i++)
+      for (int b = 0; b < 3; b++) begin
+        int phase;
+        int p;
+        int y;
+        if (bands == 14 ? (i >= 7 || b == 2) : (b == 2 && i >= 7))
+          continue;
+        phase = (3 * i + b) % 7;
+        p = ((t - phase) % 7 + 7) % 7;
+        y = 4 * b;
+        if (p == 0) begin
+          f[2 * i][y] = 1'b1;
+          f[2 * i][y + 2] = 1'b1;
+        end else if (p <= 5) begin
+          f = set_run(f, 2 * i, y, y + 2);
+        end
+      end
+    return f;
+  endfunction
+
+  // pixels in the odd columns that continue their own cluster in every frame
+  function automatic frame_t pressure_frame(frame_t f);
+    for (int i = 0; i < 10; i++) begin
+      f = set_run(f, 2 * i + 1, 14, 15);
+      f = set_run(f, 2 * i + 1, 19, 20);
+    end
+    return f;
+  endfunction
+
+  function automatic frame_t line(frame_t f, int row, int first, int last);
+    for (int c = first; c <= last; c++)
+      f[c][row] = 1'b1;
+    return f;
+  endfunction
+
+  task automatic latency_cases();
+    frame_t f;
+
+    // fresh runs that are tracks on their own, at the first and the last column
+    mark_triggers();
+    send_frame(set_run('0, 0, 3, 7));
+    send_empty(2);
+    send_frame(set_run('0, 19, 12, 16));
+    send_empty(2);
+
+    // a straight track completed by an ADD
+    send_frame(line('0, 10, 8, 12));
+    send_empty(2);
+
+    // completed by a JOIN, and by a JOIN at column 19
+    f = '0;
+    f[7][4] = 1'b1;
+    f[8][4] = 1'b1;
+    send_frame(f);
+    send_frame(line('0, 4, 3, 6));
+    send_empty(2);
+    f = '0;
+    f[19][6] = 1'b1;
+    send_frame(f);
+    send_frame(line('0, 5, 15, 19));
+    send_empty(2);
+    wait_beats();
+    expect_model_triggers(5, "single latency cases");
+
+    // three clusters that pass the test only after the second equivalence
+    write_threshold(TRACK_MIN_PIXELS, 7);
+    mark_triggers();
+    f = '0;
+    f[6][10] = 1'b1;
+    f[5][11] = 1'b1;
+    send_frame(f);
+    send_frame(line('0, 10, 1, 5));
+    send_empty(2);
+    wait_beats();
+    expect_model_triggers(1, "three clusters");
+
+    // a label stored at column 3 and left four links below its root
+    write_threshold(TRACK_MIN_PIXELS, 20);
+    mark_triggers();
+    f = '0;
+    f[11][16] = 1'b1;
+    send_frame(f);
+    f[9][16] = 1'b1;
+    send_frame(f);
+    f[7][16] = 1'b1;
+    send_frame(f);
+    f[5][16] = 1'b1;
+    send_frame(f);
+    send_frame(line('0, 16, 3, 11));
+    f = '0;
+    f[3][16] = 1'b1;
+    send_frame(f);
+    send_empty(2);
+    wait_beats();
+    expect_model_triggers(1, "chain of links");
+    write_threshold(TRACK_MIN_PIXELS, 5);
+  endtask
+
+  task automatic aligned_latch();
+    wait (ring_parked);
+    @(posedge core_clk);
+    #(1.0);
+    ring_gate = 1;
+  endtask
+
+  task automatic run_workload();
+    logic [15:0] first_entries;
+    logic [15:0] last_entries;
+    logic [15:0] value;
+    int first_tag;
+    int last_tag;
+    int middle_tag;
+    real first_time;
+    real last_time;
+    real ops_per_frame;
+    int frames_before;
+
+    // trigger latency with empty queues, at eight phases of pix_clk over one rec_clk period
+    model.quiet = 1;
+    for (int k = 0; k < 8; k++) begin
+      wait_beats();
+      #(5.0 * pixel_period);
+      pixel_phase = 2.5 + k * core_period / 4.0;
+      latency_cases();
+    end
+    model.quiet = 0;
+    run_out();
+    check_counters("latency cases");
+
+    // Full load: 27 entries a frame, about eight fresh labels a frame. The tiles never fire, so
+    // the model can take drops for credit as possible, and the drops are judged on their own.
+    model.overload = 1;
+    for (int t = 0; t < 112; t++)
+      send_frame(tile_frame(t, 27));
+    wait_beats();
+    model.overload = 0;
+    run_out();
+    check_counters("full load");
+    note($sformatf("full load: %0d fresh labels over 112 frames, RUNS_DROPPED %0d LABELS_EXHAUSTED %0d FREE_LOW_WATER %0d",
+                   model.fresh_labels, last_counter[2], last_counter[3], last_counter[9]));
+    if (last_counter[2] != 0 || last_counter[3] != 0)
+      report_error($sformatf("at 27 entries a frame the chip dropped %0d runs for credit and %0d for labels",
+                             last_counter[2], last_counter[3]));
+
+    // half load, counted afresh after a core soft reset
+    pixel_free_running = 1;
+    soft_reset(1, 0);
+    start_after_reset(tile_frame(0, 14));
+    for (int t = 1; t < 60; t++)
+      send_frame(tile_frame(t, 14));
+    run_out();
+    check_counters("half load");
+    note($sformatf("half load: %0d fresh labels over 60 frames, FREE_LOW_WATER %0d", model.fresh_labels, last_counter[9]));
+
+    // throughput with more work offered than the chip can take
+    model.overload = 1;
+    frames_before = model.frames;
+    for (int t = 0; t < 240; t++)
+      send_frame(pressure_frame(tile_frame(t, 27)));
+    wait (model.frames >= frames_before + 12);
+
+    // Both ENTRIES latches fall 1 ns after a core_clk edge, so the window is a whole number of
+    // core cycles and the handshake into the core takes the same time at both ends.
+    ring_gate = 0;
+    first_tag = ring_submit(1'b0, ENTRIES, 16'h0);
+    aligned_latch();
+    ring_wait_latched(first_tag, first_time);
+    for (int i = 0; i < 10; i++)
+      middle_tag = ring_submit(1'b0, FRAMES, 16'h0);
+    ring_wait_latched(middle_tag, last_time);
+    ring_gate = 0;
+    last_tag = ring_submit(1'b0, ENTRIES, 16'h0);
+    aligned_latch();
+    ring_wait_latched(last_tag, last_time);
+    if (beat_queue.size() < 5 * COLUMNS)
+      report_error("bench: the saturated window ran short of frames");
+    ring_wait(first_tag, first_entries);
+    ring_wait(last_tag, last_entries);
+    ops_per_frame = real'(int'(16'(last_entries - first_entries))) * 27.0 / ((last_time - first_time) / core_period);
+    note($sformatf("saturated: %0d entries between latches %0.1f ns apart", int'(16'(last_entries - first_entries)), last_time - first_time));
+    wait_beats();
+    model.overload = 0;
+    run_out();
+    check_counters("saturated window");
+    read_register(RUNS_DROPPED, value);
+    note($sformatf("saturated: RUNS_DROPPED %0d", value));
+
+    if (latency_samples == 0)
+      report_error("no trigger latency was measured");
+    else
+      note($sformatf("%0d triggers with empty queues, %0.2f to %0.2f core cycles from the pix_clk edge",
+                     latency_samples, best_latency, worst_latency));
+    $display("FIGURE ops_per_frame %0.2f", ops_per_frame);
+    $display("FIGURE trigger_cycles %0.2f", worst_latency);
+  endtask
+
+  // air shower images: spots that cross the camera at about a pixel a frame, and night-sky noise
+  task automatic shower_frames(int count, int noise, int tracks_wanted);
+    real spot_x [$];
+    real spot_y [$];
+    real step_x [$];
+    real step_y [$];
+    int left [$];
+    frame_t previous;
+    previous = '0;
+    for (int t = 0; t < count; t++) begin
+      frame_t f;
+      f = '0;
+
+      // new tracks, entering from an edge
+      if (spot_x.size() < tracks_wanted && random_below(10) == 0) begin
+        real angle = 6.2832 * real'(random_below(1000)) / 1000.0;
+        real speed = 0.5 + real'(random_below(700)) / 1000.0;
+        spot_x.push_back(real'(random_below(17)) * 0.866 + 1.0);
+        spot_y.push_back(real'(random_below(20)) + 1.0);
+        step_x.push_back(speed * $cos(angle));
+        step_y.push_back(speed * $sin(angle));
+        left.push_back(8 + random_below(14));
+      end
+
+      // lit pixels near each spot, with some afterglow
+      for (int k = spot_x.size() - 1; k >= 0; k--) begin
+        for (int c = 0; c < COLUMNS; c++)
+          for (int r = 0; r < ROWS; r++) begin
+            real dx = real'(c) * 0.866 - spot_x[k];
+            real dy = real'(r) + (c % 2 == 1 ? 0.5 : 0.0) - spot_y[k];
+            if (dx * dx + dy * dy < 0.55 || previous[c][r] && random_below(4) == 0 && dx * dx + dy * dy < 3.0)
+              f[c][r] = 1'b1;
+          end
+        spot_x[k] += step_x[k];
+        spot_y[k] += step_y[k];
+        left[k]--;
+        if (left[k] == 0 || spot_x[k] < -1.0 || spot_x[k] > 17.5 || spot_y[k] < -1.0 || spot_y[k] > 22.5) begin
+          spot_x.delete(k);
+          spot_y.delete(k);
+          step_x.delete(k);
+          step_y.delete(k);
+          left.delete(k);
+        end
+      end
+
+      // noise
+      for (int n = random_below(2 * noise + 1); n > 0; n--)
+        f[random_below(COLUMNS)][random_below(ROWS)] = 1'b1;
+      previous = f;
+      send_frame(f);
+    end
+  endtask
+
+  task automatic run_shower();
+
+    // ordinary nights, checked exactly
+    shower_frames(260, 4, 3);
+    run_out();
+    check_counters("shower");
+    note($sformatf("shower: RUNS_DROPPED %0d LABELS_EXHAUSTED %0d FREE_LOW_WATER %0d, %0d triggers",
+                   last_counter[2], last_counter[3], last_counter[9], last_counter[5]));
+
+    // a bright night whose noise asks for more labels than come back
+    model.overload = 1;
+    shower_frames(50, 24, 3);
+    wait_beats();
+    model.overload = 0;
+    run_out();
+    check_counters("bright shower");
+    note($sformatf("bright shower: RUNS_DROPPED %0d LABELS_EXHAUSTED %0d FREE_LOW_WATER %0d",
+                   last_counter[2], last_counter[3], last_counter[9]));
+    clear_status();
+    label_census("shower");
+    check_counters("shower end");
+  endtask
+
+  task automatic run_directed();
+    frame_t f;
+    int baseline;
+
+    // R4: one-pixel-wide tracks over five consecutive columns, in one frame and over five frames
+    mark_triggers();
+    send_frame(line('0, 12, 3, 7));
+    send_empty(2);
+    f = '0;
+    f[3][12] = 1'b1;
+    f[4][12] = 1'b1;
+    f[5][11] = 1'b1;
+    f[6][11] = 1'b1;
+    f[7][10] = 1'b1;
+    send_frame(f);
+    send_empty(2);
+    for (int k = 0; k < 5; k++) begin
+      f = '0;
+      f[3 + k][12] = 1'b1;
+      send_frame(f);
+    end
+    send_empty(2);
+    wait_beats();
+    expect_model_triggers(3, "straight tracks");
+
+    // both ends arrive after the first frame, so no trigger
+    baseline = model.triggers_high;
+    f = '0;
+    f[5][12] = 1'b1;
+    send_frame(f);
+    f = '0;
+    f[4][12] = 1'b1;
+    f[6][12] = 1'b1;
+    send_frame(f);
+    f = '0;
+    f[3][12] = 1'b1;
+    f[7][12] = 1'b1;
+    send_frame(f);
+    send_empty(2);
+    wait_beats();
+    if (model.triggers_high != baseline)
+      report_error("bench case without monotone arrival fires in the model");
+
+    // R5: a run joining a fresh label of the previous column and two clusters of frame f-1
+    f = '0;
+    f[6][10] = 1'b1;
+    f[5][11] = 1'b1;
+    send_frame(f);
+    send_frame(line('0, 10, 1, 5));
+    send_empty(2);
+
+    // two runs of one column on one label
+    send_frame(set_run('0, 5, 3, 12));
+    f = set_run('0, 5, 2, 4);
+    send_frame(set_run(f, 5, 8, 10));
+    send_empty(2);
+
+    // R2: two root links, the first label killed ending two links below the last root
+    f = '0;
+    f[10][6] = 1'b1;
+    send_frame(f);
+    f[6][6] = 1'b1;
+    send_frame(f);
+    f[2][6] = 1'b1;
+    send_frame(f);
+    send_frame(line('0, 6, 2, 10));
+    f = '0;
+    f[2][6] = 1'b1;
+    send_frame(f);
+    send_empty(2);
+    run_out();
+    check_counters("R4, R5 and R2 cases");
+
+    // R3: runs at c-1 and c+1 of frame f-1 joined by a run at c, many times over the sweep
+    for (int t = 0; t < 42; t++) begin
+      f = '0;
+      for (int s = 0; s < 12; s++) begin
+        int c = 2 + 5 * (s % 4);
+        int y = 8 * (s / 4);
+        int length = ((t + s) % 8 == 0) ? 5 : 3;
+        if (((t - s) % 3 + 3) % 3 == 0 && t < 40) begin
+          f = set_run(f, c - 1, y, y + length - 1);
+          f = set_run(f, c + 1, y, y + length - 1);
+        end else if (((t - s) % 3 + 3) % 3 == 1 && t > 0) begin
+          f = set_run(f, c, y, y + 2);
+        end
+      end
+      send_frame(f);
+    end
+    run_out();
+    check_counters("R3 joins");
+
+    // more than four equivalences in a column
+    f = '0;
+    f[11][4] = 1'b1;
+    f[11][12] = 1'b1;
+    send_frame(f);
+    f = '0;
+    f[9][2] = 1'b1;
+    f[9][6] = 1'b1;
+    f[9][10] = 1'b1;
+    f[9][14] = 1'b1;
+    send_frame(set_run(f, 10, 2, 20));
+    send_empty(2);
+
+    // the whole camera lit for three frames: saturated count and the full range of every axis
+    for (int k = 0; k < 3; k++) begin
+      f = '0;
+      for (int c = 0; c < COLUMNS; c++)
+        f = set_run(f, c, 0, ROWS - 1);
+      send_frame(f);
+    end
+    send_empty(2);
+    run_out();
+    check_counters("equivalence limit and full camera");
+    clear_status();
+
+    // a trigger in every frame while a record is on the record port
+    send_frame(set_run('0, 12, 3, 9));
+    send_empty(EXPIRY_FRAMES - 1);
+    for (int k = 0; k < 8; k++)
+      send_frame(set_run('0, 2 * k, 12, 18));
+    run_out();
+    check_counters("triggers during a record");
+
+    // thresholds
+    write_threshold(TRACK_MIN_SPAN, 8);
+    mark_triggers();
+    send_frame(line('0, 18, 12, 16));
+    send_empty(2);
+    send_frame(line('0, 18, 2, 10));
+    send_empty(2);
+    wait_beats();
+    expect_model_triggers(1, "span threshold");
+    settle();
+    write_threshold(TRACK_MIN_SPAN, 5);
+
+    // trigger pin disabled: the cluster is still flagged and sent
+    write_control(16'h0002);
+    send_frame(set_run('0, 14, 2, 7));
+    send_empty(2);
+    settle();
+    write_control(16'h0003);
+
+    // record output disabled while a flagged cluster expires
+    run_out();
+    write_control(16'h0001);
+    send_frame(set_run('0, 8, 9, 15));
+    send_empty(EXPIRY_FRAMES + 8);
+    wait_beats();
+    #(200.0 * core_period);
+    write_control(16'h0003);
+    run_out();
+    check_counters("thresholds and enables");
+    label_census("directed");
+    check_counters("directed end");
+  endtask
+
+  task automatic run_overload();
+    frame_t f;
+    frame_t previous;
+
+    // twelve tracks in one frame, which expire together while the queues are full
+    mark_triggers();
+    f = '0;
+    for (int k = 0; k < 6; k++) begin
+      f = set_run(f, 1 + 3 * k, 0, 4);
+      f = set_run(f, 1 + 3 * k, 8, 12);
+    end
+    send_frame(f);
+    send_empty(4);
+    wait_beats();
+    expect_model_triggers(12, "twelve tracks");
+
+    // three runs in every column, each continuing its own cluster
+    model.overload = 1;
+    for (int t = 0; t < 12; t++) begin
+      f = '0;
+      for (int c = 0; c < COLUMNS; c++)
+        for (int k = 0; k < 3; k++)
+          f[c][(c % 2 == 0 ? 2 : 5) + 7 * k] = 1'b1;
+      send_frame(f);
+    end
+    previous = f;
+
+    // isolated fresh runs, more than the labels that come back
+    for (int t = 0; t < 16; t++) begin
+      f = '0;
+      for (int c = 0; c < COLUMNS; c++) begin
+        int wanted = 3;
+        int start = random_below(ROWS);
+        for (int k = 0; k < ROWS && wanted > 0; k++) begin
+          int r = (start + 5 * k) % ROWS;
+          if (pixel_free(f, previous, c, r)) begin
+            f[c][r] = 1'b1;
+            wanted--;
+          end
+        end
+      end
+      previous = f;
+      send_frame(f);
+    end
+    wait_beats();
+    model.overload = 0;
+    run_out();
+    check_counters("overload");
+    if (last_counter[2] == 0 || last_counter[3] == 0)
+      report_error($sformatf("overload dropped %0d runs for credit and %0d for labels; both should be above zero",
+                             last_counter[2], last_counter[3]));
+    note($sformatf("overload: RUNS_DROPPED %0d LABELS_EXHAUSTED %0d RECORDS_DROPPED %0d FREE_LOW_WATER %0d",
+                   last_counter[2], last_counter[3], last_counter[7], last_counter[9]));
+    clear_status();
+    label_census("overload");
+    check_counters("overload end");
+  endtask
+
+  task automatic push_beat(bit marker, logic [21:0] bits, real not_before = 0.0);
+    beat_queue.push_back({marker, bits});
+    beat_not_before.push_back(not_before);
+  endtask
+
+  task automatic run_framing();
+    frame_t f;
+    logic [15:0] value;
+
+    // beats ahead of the first marker after reset
+    for (int i = 0; i < 7; i++)
+      push_beat(1'b0, 22'h3f_ffff);
+    mark_triggers();
+    send_frame(set_run('0, 4, 2, 6));
+
+    // beats past column 19
+    f = set_run('0, 10, 2, 6);
+    send_frame(f);
+    for (int i = 0; i < 5; i++)
+      push_beat(1'b0, 22'h01_f01f);
+    send_empty(2);
+
+    // a frame cut short by an early marker links nothing to the next frame
+    send_frame(set_run('0, 3, 5, 9), 0.0, 12);
+    send_frame(set_run('0, 3, 5, 9));
+    send_frame(set_run('0, 3, 5, 9));
+    send_empty(2);
+    wait_beats();
+    expect_model_triggers(4, "framing");
+
+    // the pixel clock stopped between frames
+    mark_triggers();
+    for (int k = 0; k < 5; k++) begin
+      f = '0;
+      f[12 + k][8] = 1'b1;
+      wait_beats();
+      send_frame(f, $realtime + 300.0 + 70.0 * k);
+    end
+    run_out();
+    expect_model_triggers(1, "stopped clock");
+    check_counters("framing");
+    clear_status();
+
+    // a pixel clock far above the core's rate overflows the FIFO; a core soft reset recovers
+    send_frame('0);
+    wait_beats();
+    pixel_period = 4.0;
+    for (int i = 0; i < 200; i++)
+      push_beat(1'b0, 22'h0);
+    wait_beats();
+    pixel_period = 10.0;
+    #(100.0 * core_period);
+    read_register(STATUS, value);
+    if (value[4:3] !== 2'b11)
+      report_error($sformatf("STATUS is %04h after the FIFO overflow, expected bits 3 and 4", value));
+    pixel_free_running = 1;
+    soft_reset(1, 0);
+    mark_triggers();
+    start_after_reset(set_run('0, 6, 10, 14));
+    send_empty(2);
+    wait_beats();
+    expect_model_triggers(1, "after the overflow");
+    run_out();
+    check_counters("after the overflow");
+
+    // a counter stops at 0xffff
+    send_frame('0);
+    for (int i = 0; i < COUNTER_MAX + 40; i++) begin
+      push_beat(1'b0, 22'h0);
+      if (beat_queue.size() > 4000)
+        wait (beat_queue.size() < 2000);
+    end
+    send_empty(2);
+    run_out();
+    check_counters("framing end");
+  endtask
+
+  task automatic run_reuse();
+    frame_t f;
+
+    // a hot pixel in every frame, joined every 20 frames by a side run that took a fresh label
+    for (int k = 0; k < 300; k++)
+      for (int t = 0; t < 20; t++) begin
+        f = '0;
+        f[5][10] = 1'b1;
+        if (t == 0)
+          f[6][8] = 1'b1;
+        if (t == 1)
+          f = set_run(f, 6, 9, 10);
+        send_frame(f);
+        if (beat_queue.size() > 40 * COLUMNS)
+          wait (beat_queue.size() < 20 * COLUMNS);
+      end
+    wait_beats();
+    if (model.triggers_high != 0)
+      report_error("bench: the hot pixel case fires in the model");
+    run_out();
+    check_counters("hot pixel");
+    note($sformatf("hot pixel: LABELS_EXHAUSTED %0d FREE_LOW_WATER %0d after %0d fresh labels",
+                   last_counter[3], last_counter[9], model.fresh_labels));
+    label_census("hot pixel");
+    check_counters("hot pixel end");
+  endtask
+
+  task automatic run_ring();
+    logic [15:0] answer;
+    logic [6:0] read_only [13];
+    int tags [$];
+    real frames_time [$];
+    int frames_value [$];
+
+    // the first frame after reset reads the reset value; FREE_LOW_WATER leaves out the prefetched labels
+    expect_register(FREE_LOW_WATER, 16'(PREFETCHED_FREE), "first frame after reset");
+    expect_register(CONTROL, CONTROL_DEFAULT, "reset value");
+    expect_register(TRACK_MIN_PIXELS, 16'd5, "reset value");
+    expect_register(TRACK_MIN_SPAN, 16'd5, "reset value");
+    expect_register(STATUS, 16'd0, "reset value");
+    expect_register(ID, CHIP_ID, "reset value");
+    check_counters("reset values");
+
+    // read and write registers
+    foreach (CONTROL_VALUES[i])
+      write_control(CONTROL_VALUES[i]);
+    foreach (PIXEL_VALUES[i]) begin
+      write_threshold(TRACK_MIN_PIXELS, PIXEL_VALUES[i]);
+      expect_register(TRACK_MIN_PIXELS, 16'(PIXEL_VALUES[i]), "read back");
+    end
+    foreach (SPAN_VALUES[i]) begin
+      write_threshold(TRACK_MIN_SPAN, SPAN_VALUES[i]);
+      expect_register(TRACK_MIN_SPAN, 16'(SPAN_VALUES[i]), "read back");
+    end
+
+    // some traffic, so that counters hold values
+    send_frame(set_run('0, 4, 2, 8));
+    send_frame(set_run('0, 4, 2, 8));
+    send_empty(3);
+    settle();
+    check_counters("before writes to read-only registers");
+
+    // read-only registers and unknown addresses ignore writes
+    read_only = '{FRAMES, RUNS, RUNS_DROPPED, LABELS_EXHAUSTED, EQUIVALENCES_DROPPED, TRIGGERS, RECORDS_SENT,
+                  RECORDS_DROPPED, COLUMNS_DROPPED, FREE_LOW_WATER, ENTRIES, ID, 7'h1b};
+    foreach (read_only[i]) begin
+      logic [15:0] before_value;
+      read_register(read_only[i], before_value);
+      write_register(read_only[i], 16'hffff, answer);
+      if (answer !== before_value)
+        report_error($sformatf("write to read-only register %02h answers %04h, it read %04h", read_only[i], answer, before_value));
+    end
+    for (int a = 0; a < 128; a++) begin
+      if (a <= 3 || a >= 16 && a <= 26 || a == 127)
+        continue;
+      tags.push_back(ring_submit(1'b1, 7'(a), 16'hffff));
+    end
+    foreach (tags[i]) begin
+      ring_wait(tags[i], answer);
+      if (answer !== 16'h0)
+        report_error($sformatf("write to unknown address %02h answers %04h", ring_request_of[tags[i]][30:24], answer));
+    end
+    tags.delete();
+    for (int a = 4; a < 16; a++)
+      tags.push_back(ring_submit(1'b0, 7'(a), 16'h0));
+    foreach (tags[i]) begin
+      ring_wait(tags[i], answer);
+      if (answer !== 16'h0)
+        report_error($sformatf("unknown address %02h reads %04h", ring_request_of[tags[i]][30:24], answer));
+    end
+    tags.delete();
+    check_counters("after writes to read-only registers");
+
+    // STATUS flags are cleared by writing ones
+    send_frame('0);
+    push_beat(1'b0, 22'h0);
+    push_beat(1'b0, 22'h0);
+    begin
+      frame_t f;
+      f = '0;
+      f[11][4] = 1'b1;
+      f[11][12] = 1'b1;
+      send_frame(f);
+      f = '0;
+      f[9][2] = 1'b1;
+      f[9][6] = 1'b1;
+      f[9][10] = 1'b1;
+      f[9][14] = 1'b1;
+      send_frame(set_run(f, 10, 2, 20));
+    end
+    send_empty(2);
+    settle();
+    expect_register(STATUS, 16'h0030, "column and equivalence dropped");
+    write_register(STATUS, 16'h0000, answer);
+    if (answer !== 16'h0030)
+      report_error($sformatf("writing zero to STATUS answers %04h", answer));
+    write_register(STATUS, 16'h0010, answer);
+    if (answer !== 16'h0020)
+      report_error($sformatf("clearing STATUS bit 4 answers %04h", answer));
+    write_register(STATUS, 16'h0020, answer);
+    if (answer !== 16'h0000)
+      report_error($sformatf("clearing STATUS bit 5 answers %04h", answer));
+    run_out();
+    read_counters_into_bases();
+
+    // counters read while frames arrive lie between their values at the two latches
+    for (int i = 0; i < 40; i++)
+      send_frame('0);
+    for (int i = 0; i < 12; i++)
+      tags.push_back(ring_submit(1'b0, FRAMES, 16'h0));
+    fork
+      begin
+        int seen = model.frames;
+        while (beat_queue.size() > 0 || seen != model.frames) begin
+          @(beat_event);
+          if (model.frames != seen) begin
+            seen = model.frames;
+            frames_time.push_back($realtime);
+            frames_value.push_back(seen);
+          end
+        end
+      end
+    join_none
+    foreach (tags[i]) begin
+      real latched;
+      real next_latch;
+      int low;
+      int high;
+      ring_wait(tags[i], answer);
+      latched = ring_latch_time[tags[i]];
+      next_latch = i + 1 < tags.size() ? ring_latch_time[tags[i + 1]] : last_latch_time;
+      low = frames_at(frames_time, frames_value, latched - 10.0 * core_period);
+      high = frames_at(frames_time, frames_value, next_latch);
+      if (int'(answer) < low || int'(answer) > high)
+        report_error($sformatf("FRAMES read %0d between latches, expected %0d..%0d", answer, low, high));
+    end
+    wait_beats();
+    run_out();
+    check_counters("ring end");
+  endtask
+
+  function automatic int frames_at(real times [$], int values [$], real when);
+    int value = values.size() > 0 ? values[0] - 1 : model.frames;
+    foreach (times[i])
+      if (times[i] <= when)
+        value = values[i];
+    return value;
+  endfunction
+
+  task automatic read_counters_into_bases();
+    logic [15:0] v [16];
+    read_counters(v);
+    foreach (v[i])
+      last_counter[i] = int'(v[i]);
+    status_base[0] = last_counter[2];
+    status_base[1] = last_counter[3];
+    status_base[2] = last_counter[7];
+    status_base[4] = last_counter[8];
+    status_base[5] = last_counter[4];
+  endtask
+
+  // traffic with tracks in flight
+  task automatic busy_frames(int count, real not_before = 0.0);
+    for (int t = 0; t < count; t++) begin
+      frame_t f;
+      f = tile_frame(t, 14);
+      if (t % 4 == 1)
+        f = set_run(f, 17, 12, 17);
+      send_frame(f, t == 0 ? not_before : 0.0);
+    end
+  endtask
+
+  task automatic after_reset_frame(string where);
+    mark_triggers();
+    start_after_reset(set_run('0, 1, 12, 18));
+    send_empty(1);
+    wait_beats();
+    expect_model_triggers(1, where);
+  endtask
+
+  task automatic run_resets();
+    logic [15:0] value;
+    real latched;
+    int tag;
+
+    // rst_n alone, mid-traffic, at its minimum length; a beat and a ring latch in the first cycle
+    pixel_free_running = 1;
+    busy_frames(30);
+    wait (model.frames >= 20);
+    #(73.0);
+    pulse_rst_n(3.0 * ring_period);
+    tag = ring_submit(1'b0, CONTROL, 16'h0, 0);
+    after_reset_frame("first beat after rst_n");
+    ring_wait_latched(tag, latched);
+    if (latched > reset_allowance + 3.0 * ring_period)
+      report_error($sformatf("bench: ring latch %0.1f ns after release", latched - reset_allowance));
+    ring_wait(tag, value);
+    if (value !== CONTROL_DEFAULT)
+      report_error($sformatf("read in the first ring cycle after rst_n gives %04h", value));
+    run_out();
+    check_counters("rst_n alone");
+
+    // core soft reset alone, mid-traffic, at its minimum length, keeping the ring registers
+    write_threshold(TRACK_MIN_PIXELS, 6);
+    pixel_free_running = 1;
+    busy_frames(60);
+    wait (model.frames >= 8);
+    soft_reset(1, 0);
+    after_reset_frame("first beat after the core soft reset");
+    run_out();
+    check_counters("core soft reset alone");
+    write_threshold(TRACK_MIN_PIXELS, 5);
+
+    // pixel link reset alone: the cut frame is not linked, the clusters baseline it live on
+    link_reset_case();
+    run_out();
+    check_counters("pixel link reset alone");
+
+    // both soft resets together, and rst_n while the core soft reset is held
+    pixel_free_running = 1;
+    busy_frames(60);
+    wait (model.frames >= 6);
+    soft_reset(1, 1);
+    after_reset_frame("first beat after both soft resets");
+    run_out();
+    pixel_free_running = 1;
+    busy_frames(30);
+    wait (model.frames >= 5);
+    tag = ring_submit(1'b1, CONTROL, control_value | CORE_SOFT_RESET);
+    ring_wait_latched(tag, latched);
+    model.in_reset = 1;
+    #(100.0);
+    enter_core_reset();
+    port_held = 1;
+    #(1000.0);
+    port_held = 0;
+    pulse_rst_n(3.0 * ring_period);
+    after_reset_frame("first beat after rst_n over the core soft reset");
+    expect_register(CONTROL, CONTROL_DEFAULT, "rst_n over the core soft reset");
+    run_out();
+    check_counters("resets together");
+
+    // rst_n in each cycle of a record on the record port
+    for (int k = 0; k < 16; k++) begin
+      send_frame(set_run('0, 9, 4, 9));
+      send_empty(EXPIRY_FRAMES + 6);
+      wait (record_byte_count > 0);
+      repeat (k) @(posedge rec_clk);
+      #(1.0);
+      pixel_free_running = 1;
+      pulse_rst_n(3.0 * ring_period);
+      after_reset_frame("record cut by rst_n");
+    end
+    run_out();
+    check_counters("records cut by rst_n");
+
+    // the core soft reset at several points of a record
+    for (int k = 0; k < 16; k += 5) begin
+      ring_gate = 0;
+      pixel_free_running = 1;
+      fork
+        soft_reset(1, 0);
+        begin
+          wait (ring_parked);
+          send_frame(set_run('0, 9, 4, 9));
+          send_empty(EXPIRY_FRAMES + 6);
+          wait (record_byte_count > 0);
+          repeat (k) @(posedge rec_clk);
+          #(1.0);
+          ring_gate = 1;
+        end
+      join
+      after_reset_frame("record cut by the core soft reset");
+    end
+    run_out();
+    check_counters("records cut by the core soft reset");
+
+    // rst_n in each core cycle of a ring request in flight
+    for (int k = 0; k < 14; k++) begin
+      tag = ring_submit(1'b0, ID, 16'h0);
+      ring_wait_latched(tag, latched);
+      #(k * core_period + 0.5);
+      pixel_free_running = 1;
+      pulse_rst_n(3.0 * ring_period);
+      after_reset_frame("ring request cut by rst_n");
+      expect_register(TRACK_MIN_SPAN, 16'd5, "after a ring request cut by rst_n");
+    end
+
+    // rst_n in each core cycle of a beat crossing into the core
+    for (int k = 0; k < 7; k++) begin
+      int target = model.frames + 1;
+      send_frame(set_run('0, 15, 0, 4));
+      wait (model.frames >= target);
+      #(k * core_period + 0.5);
+      pixel_free_running = 1;
+      pulse_rst_n(3.0 * ring_period);
+      after_reset_frame("beat cut by rst_n");
+      settle();
+      expect_register(FRAMES, 16'd2, "frames after a beat cut by rst_n");
+    end
+    run_out();
+    check_counters("resets in transfers");
+    label_census("resets");
+    check_counters("resets end");
+  endtask
+
+  // The asserting latch is held until the cut frame has shown its hits, so that no marker or hit
+  // lies near it; frames keep arriving in the reset and are dropped.
+  task automatic link_reset_case();
+    frame_t f;
+    int on_tag;
+    int off_tag;
+    real on_time;
+    real off_time;
+    logic [15:0] answer;
+    int cut_frame;
+
+    f = '0;
+    f = set_run(f, 7, 3, 7);
+    send_frame(f);
+    send_empty(3);
+    wait_beats();
+    pixel_free_running = 1;
+    ring_gate = 0;
+    on_tag = ring_submit(1'b1, CONTROL, control_value | PIXEL_LINK_RESET);
+    off_tag = ring_submit(1'b1, CONTROL, control_value);
+    wait (ring_parked);
+    mark_triggers();
+    send_frame(set_run('0, 2, 10, 14));
+    cut_frame = model.frames + 1;
+    busy_frames(40);
+    wait (model.frames == cut_frame && model.column == 9);
+    ring_gate = 1;
+    ring_wait_latched(on_tag, on_time);
+    model.in_reset = 1;
+    model.reset_link();
+    ring_wait_latched(off_tag, off_time);
+    reset_allowance = off_time + 3.0 * core_period + 2.0 * pixel_period;
+    beat_queue.delete();
+    beat_not_before.delete();
+    fork
+      begin
+        #(reset_allowance - $realtime);
+        model.in_reset = 0;
+      end
+    join_none
+    send_frame(set_run('0, 2, 10, 14), reset_allowance);
+    send_empty(1);
+    wait_beats();
+    pixel_free_running = 0;
+    expect_model_triggers(2, "pixel link reset");
+    ring_wait(on_tag, answer);
+    ring_wait(off_tag, answer);
+  endtask
