@@ -183,3 +183,106 @@ Second round
        one a cycle; joins never outnumber the fresh labels that began their
        clusters. ``ops_per_frame`` is measured on traffic with joins.
      - run ``test=workload``
+
+Review of the revised plan
+--------------------------
+
+The changes that answer S1 to S6 were reviewed in the same way, by a reviewer
+who read only the requirements and the revised specification. The two protocol
+models (``make model``) then ran the protocol at four labels and found the
+cases marked M.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 35 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - A trigger fired on root X just after M2 had linked X under S, so the
+       flag landed on a child and S expired unflagged; the record was never
+       sent.
+     - high
+     - The record unit flags the root of every record it writes with the
+       fired bit set, a JOIN carries the fired bits into the survivor, and a
+       link carries the dead root's flag.
+     - protocol models; run ``test=directed``
+   * - T2
+     - Column 0 of a frame waited for frame f-1 words read after column 19,
+       pushing the trigger latency past 22 cycles.
+     - high
+     - Words are read four columns ahead; columns 16 to 19 read words 0 to 3
+       for the next frame.
+     - run ``test=workload`` (``FIGURE trigger_cycles``)
+   * - T3 (M)
+     - A JOIN's survivor read fell on the edge of the last write to it and
+       left the forwarding window before the combine.
+     - high
+     - Four record stages with three writes in flight, and the survivor is
+       forwarded in the JOIN's first combine cycle and held.
+     - pipeline model; run ``test=directed``
+   * - T4
+     - A prefetched label and a link in one cycle could give a fresh label
+       another cluster's root.
+     - medium
+     - A link rewrites only ROOT and CHILD labels, and the prefetch wins.
+     - message model
+   * - T5
+     - Joins far from any fresh label cannot pair, so the record port runs
+       below 27 operations a frame on join-heavy traffic.
+     - medium
+     - Not fixed. The specification states the real rate, 27 / (1 + j) for a
+       fraction j of unpaired joins, and the workload measures it.
+     - run ``test=workload``; listed as open
+   * - T6
+     - A burst of four isolated runs a column right after reset empties the
+       eight-label prefetch buffer, which refills one label a cycle, while
+       240 labels are free.
+     - medium
+     - Not fixed; the op-queue credit drops runs in the same burst a few
+       columns later. Listed as open.
+     - run ``test=overload`` (LABELS_EXHAUSTED)
+   * - T7
+     - The track test sees only the ends of the long axis, so arrival times
+       1, 2, 2, 2, 1 pass.
+     - medium
+     - Not fixed; stated in the specification. Per-axis order bits were
+       added to the record.
+     - listed as open
+   * - T8
+     - The label table's look-ups do not fit the planned channel and double
+       the cell estimate.
+     - medium
+     - The core was sized from the first synthesis (1.87 mm) and the estimate
+       corrected.
+     - run 001
+   * - T9
+     - Data and forwarded clock leave on one core edge, so skew can break the
+       board's hold.
+     - medium
+     - The divider and the record-port registers share one clock leaf, and
+       the constraints check hold against ``rec_clk`` at the pad.
+     - sign-off timing (next milestone)
+   * - T10
+     - The power estimate was below the sum of its own parts.
+     - low
+     - Restated as about 90 mW typical, an estimate until the sign-off power
+       run.
+     - sign-off power (next milestone)
+   * - T11 (M)
+     - Markers on every beat make 12 frames shorter than the queue lag, so a
+       root could expire with its operations in flight.
+     - low
+     - At most one short frame in twelve, stated in the interface
+       description; the lag bound is derived in the specification.
+     - message model (expiry against lag)
+   * - T12 (M)
+     - A cluster refreshed only by links, or a second output request for a
+       root whose read is in flight, freed a label still in use.
+     - high
+     - Every run refreshes ``last``; one output request at a time, and the
+       sweep waits for it.
+     - message and pipeline models

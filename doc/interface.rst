@@ -134,10 +134,11 @@ address   register              access  reset  meaning
 0x16      RECORDS_SENT          ro      0      records queued for the record port
 0x17      RECORDS_DROPPED       ro      0      records dropped on a full output queue
 0x18      COLUMNS_DROPPED       ro      0      beats beyond column 19
-0x19      FREE_LOW_WATER        ro      256    least number of FREE labels seen (labels
-                                               waiting in the prefetch buffer are not
-                                               free, so it reads below 256 as soon as
-                                               the buffer has filled after reset)
+0x19      FREE_LOW_WATER        ro      256    least number of FREE labels seen (the
+                                               eight labels of the prefetch buffer and
+                                               the one being moved into it are not
+                                               free, so it reads 247 once the buffer
+                                               has filled after reset)
 0x1a      ENTRIES               ro      0      op-queue entries retired by the merge unit
 0x7f      ID                    ro      0x7a01 chip identifier
 ========  ====================  ======  =====  ===============================================
@@ -178,8 +179,8 @@ a ring latch during a transfer                     the request completes in the 
 a record in mid-transfer at a core reset           ``rec_valid`` falls at once and the record is
                                                    lost; the next record after reset starts
                                                    with byte 0
-the first beats after the pixel link reset ends    dropped up to the first marker; a marker
-                                                   sampled 2 or more ``pix_clk`` edges after the
+the first beats after ``rst_n`` or the pixel      dropped up to the first marker; a marker
+link reset ends                                    sampled 3 or more ``pix_clk`` edges after the
                                                    release is taken
 records of several expired clusters              the order is free: the sweep finds them in
                                                    the order of its position, not of expiry

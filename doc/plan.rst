@@ -205,9 +205,10 @@ root goes to the survivor. Nothing clears it but freeing. A JOIN
 writes the survivor with the fired bits of both records, so a trigger that
 fired on a root just before it was linked still flags the survivor.
 
-A free map of 256 bits gives fresh labels. A prefetch buffer of eight labels
-takes the lowest free label of the map each cycle it has room. Taking a label
-into the buffer sets its state to RESERVED, its root to itself, its last frame
+The free map is the set of FREE labels. Each cycle the lowest free label is
+found into a staging register, and in the next cycle it enters a prefetch
+buffer of eight labels if there is room, so nine labels are held out of the
+map once the buffer is full. Taking a label out of the map sets its state to RESERVED, its root to itself, its last frame
 to the current frame and clears its flag, so that any look-up of the label
 answers itself even before the merge unit has seen the label's first entry.
 The labeler can take up to four buffered labels a cycle, lowest first.
@@ -456,7 +457,9 @@ pixel link reset             as the core soft reset
 ===========================  ==================================================
 
 The first beat after a reset ends is accepted when its ``pix_clk`` edge comes
-at least 2 ``pix_clk`` cycles after ``rst_n`` rises. A register read in the
+at least 3 ``pix_clk`` cycles after ``rst_n`` rises: two edges release the
+pixel synchronizer, and the core's own release must also have passed, which at
+some phases of the two clocks takes a third edge. A register read in the
 first ring frame after reset returns the reset value.
 
 Latency and throughput

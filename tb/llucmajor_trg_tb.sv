@@ -25,7 +25,7 @@ module llucmajor_trg_tb;
   localparam logic [15:0] CONTROL_DEFAULT = 16'h0003;
   localparam logic [15:0] CORE_SOFT_RESET = 16'h0100;
   localparam logic [15:0] PIXEL_LINK_RESET = 16'h0200;
-  localparam int PREFETCHED_FREE = 248;
+  localparam int PREFETCHED_FREE = 247;
   localparam logic [15:0] CONTROL_VALUES [5] = '{16'h0000, 16'h0001, 16'h0002, 16'h0000, 16'h0003};
   localparam int PIXEL_VALUES [5] = '{1023, 341, 682, 1, 5};
   localparam int SPAN_VALUES [5] = '{63, 21, 42, 1, 5};

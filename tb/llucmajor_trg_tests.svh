@@ -119,10 +119,10 @@ class bench_runs;
     released = $realtime;
     free_run_until = released + 3.0 * pixel_period;
     port_free_until = released + 10.0 * core_period;
-    reset_allowance = released + 2.0 * pixel_period - 0.01;
+    reset_allowance = released + 3.0 * pixel_period - 0.01;
     fork
       begin
-        #(2.0 * pixel_period - 0.01);
+        #(3.0 * pixel_period - 0.01);
         model.in_reset = 0;
       end
     join_none
