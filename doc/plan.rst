@@ -361,8 +361,8 @@ same edge, R1 does not enable port A and the operand comes from forwarding. A
 JOIN reads twice, so it uses two R1 cycles: the survivor in the first, the dead
 root in the second. The survivor is forwarded when its read passes R3, in the
 JOIN's first R3 cycle, which writes nothing, and held for the second. A FRESH operation needs no read; when the head of the record
-queue is the first cycle of a JOIN, the first FRESH among the next three queued
-operations goes alongside it and is written in the cycle in which the JOIN
+queue is the first cycle of a JOIN, the first FRESH anywhere behind it in the
+record queue goes alongside it and is written in the cycle in which the JOIN
 writes nothing. A fresh label is named by no earlier operation, so this change of
 order is never seen.
 
@@ -486,12 +486,12 @@ contention.
 
 The merge unit retires one entry a cycle. The record unit needs one write per
 operation and reads once for ADD and twice for JOIN. A FRESH needs no read, and
-when one lies among the three operations behind a JOIN it travels with the
+when one lies anywhere behind a JOIN in the record queue it travels with the
 JOIN's first read, so the pair takes two cycles for two operations. An unpaired
 JOIN takes two cycles. The record unit therefore needs, per frame, one cycle per
 operation plus one per unpaired JOIN plus one per output read. At 27 operations
 a frame the record queue absorbs the extra cycles of a burst of joins; joins
-that come far from any fresh label (fresh runs early in a frame, joins of older
+with no FRESH queued behind them (fresh runs early in a frame, joins of older
 clusters late) lower the sustained rate below 27, to 27 / (1 + j) for a
 fraction j of unpaired joins. ``FIGURE ops_per_frame`` is measured on a workload
 with real joins.

@@ -2,9 +2,9 @@
 // the record operations of the merge unit in four stages: R1 issues the read,
 // R2 waits for the data registered at the SRAM pins, R3 takes each operand from
 // the newest write of its address and combines, and R4 runs the track test and
-// writes. A JOIN reads in two R1 cycles, the first FRESH among the next three
-// queued operations is written in the slot of its first cycle, and output
-// requests take an R1 slot ahead of the queue.
+// writes. A JOIN reads in two R1 cycles, the first FRESH queued behind it is
+// written in the slot of its first cycle, and output requests take an R1 slot
+// ahead of the queue.
 module trg_record
   import trg_pkg::*;
 (
@@ -70,11 +70,13 @@ module trg_record
   record_t    earlier_record;
 
   // record queue
-  logic       queue_push;
-  logic [3:0] head_valid;
-  rec_op_t    head_op [4];
-  logic       queue_remove;
-  logic [1:0] queue_remove_position;
+  logic    queue_push;
+  logic    head_valid;
+  rec_op_t head;
+  logic    fresh_valid;
+  rec_op_t fresh_op;
+  logic    queue_remove;
+  logic    pair;
 
   assign queue_push = rq_valid && rq_ready;
 
@@ -85,13 +87,14 @@ module trg_record
     .push_op         (rq_op),
     .ready           (rq_ready),
     .head_valid      (head_valid),
-    .head_op         (head_op),
+    .head_op         (head),
+    .fresh_valid     (fresh_valid),
+    .fresh_op        (fresh_op),
     .remove          (queue_remove),
-    .remove_position (queue_remove_position)
+    .remove_fresh    (pair)
   );
 
   // R1 choice of work
-  rec_op_t head;
   logic    join_second;
   logic    issue_fold;
   logic    issue_send;
@@ -99,10 +102,9 @@ module trg_record
   logic    issue_capture;
   logic    issue_single;
 
-  assign head = head_op[0];
   assign issue_fold = join_second;
   assign issue_send = !join_second && out_req_valid;
-  assign issue_head = !join_second && !out_req_valid && head_valid[0];
+  assign issue_head = !join_second && !out_req_valid && head_valid;
   assign issue_capture = issue_head && (head.kind == REC_JOIN);
   assign issue_single = issue_head && (head.kind != REC_JOIN);
   assign out_req_ready = !join_second;
@@ -116,30 +118,11 @@ module trg_record
   end
 
   // FRESH paired with a JOIN
-  logic [3:1] pair_candidate;
-  logic       pair;
-  logic [1:0] pair_position;
-  rec_op_t    pair_op;
-
-  for (genvar k = 1; k < 4; k++) begin : g_pair
-    assign pair_candidate[k] = head_valid[k] && (head_op[k].kind == REC_FRESH);
-  end
-
-  assign pair = issue_capture && (pair_candidate != 3'b000);
-
-  always_comb begin
-    if (pair_candidate[1]) begin
-      pair_position = 2'd1;
-    end else if (pair_candidate[2]) begin
-      pair_position = 2'd2;
-    end else begin
-      pair_position = 2'd3;
-    end
-  end
-
-  assign pair_op = head_op[pair_position];
+  // Any FRESH in the queue may go with the JOIN, not only a near one. In steady
+  // traffic the nearest FRESH can sit seven or more operations behind a JOIN, and
+  // an unpaired JOIN costs a write slot that is never made up.
+  assign pair = issue_capture && fresh_valid;
   assign queue_remove = issue_fold || issue_single || pair;
-  assign queue_remove_position = pair ? pair_position : 2'd0;
 
   // R1 slot
   slot_t issue_slot;
@@ -169,11 +152,11 @@ module trg_record
       issue_slot.write = pair;
       issue_slot.fresh = pair;
       issue_slot.has_run = pair;
-      issue_slot.write_label = pair_op.root;
-      issue_slot.column = pair_op.column;
-      issue_slot.row_lo = pair_op.row_lo;
-      issue_slot.row_hi = pair_op.row_hi;
-      issue_slot.frame = pair_op.frame;
+      issue_slot.write_label = fresh_op.root;
+      issue_slot.column = fresh_op.column;
+      issue_slot.row_lo = fresh_op.row_lo;
+      issue_slot.row_hi = fresh_op.row_hi;
+      issue_slot.frame = fresh_op.frame;
     end else if (issue_single) begin
       issue_slot.read = (head.kind != REC_FRESH);
       issue_slot.write = 1'b1;

@@ -2,15 +2,17 @@
 module trg_record_queue
   import trg_pkg::*;
 (
-  input  logic       clk,
-  input  logic       rst_n,
-  input  logic       push,
-  input  rec_op_t    push_op,
-  output logic       ready,
-  output logic [3:0] head_valid,
-  output rec_op_t    head_op [4],
-  input  logic       remove,
-  input  logic [1:0] remove_position
+  input  logic    clk,
+  input  logic    rst_n,
+  input  logic    push,
+  input  rec_op_t push_op,
+  output logic    ready,
+  output logic    head_valid,
+  output rec_op_t head_op,
+  output logic    fresh_valid,
+  output rec_op_t fresh_op,
+  input  logic    remove,
+  input  logic    remove_fresh
 );
 
   localparam int DEPTH = 16;
@@ -31,6 +33,30 @@ module trg_record_queue
     end
   end
 
+  // first FRESH behind the head
+  logic [DEPTH-1:1] fresh_here;
+  logic [DEPTH-1:1] fresh_at_or_before;
+  logic [DEPTH-1:1] fresh_first;
+
+  for (genvar i = 1; i < DEPTH; i++) begin : g_fresh
+    assign fresh_here[i] = (count > 5'(i)) && (entry[i].kind == REC_FRESH);
+    assign fresh_at_or_before[i] = |fresh_here[i:1];
+    if (i == 1) begin : g_first
+      assign fresh_first[i] = fresh_here[i];
+    end else begin : g_later
+      assign fresh_first[i] = fresh_here[i] && !fresh_at_or_before[i-1];
+    end
+  end
+
+  always_comb begin
+    fresh_op = '0;
+    for (int i = 1; i < DEPTH; i++) begin
+      fresh_op = fresh_op | ({$bits(rec_op_t){fresh_first[i]}} & entry[i]);
+    end
+  end
+
+  assign fresh_valid = fresh_at_or_before[DEPTH-1];
+
   // Entries close up behind a removed one, and a push lands behind the last
   // entry left. An operation pushed into an empty queue is therefore at the
   // head in the next cycle.
@@ -45,10 +71,10 @@ module trg_record_queue
       assign following = entry[i + 1];
     end
 
-    if (i >= 3) begin : g_behind
-      assign shift = remove;
-    end else begin : g_window
-      assign shift = remove && (2'(i) >= remove_position);
+    if (i == 0) begin : g_head
+      assign shift = remove && !remove_fresh;
+    end else begin : g_behind
+      assign shift = remove && (!remove_fresh || fresh_at_or_before[i]);
     end
     assign load = push && (count_after_remove == 5'(i));
 
@@ -63,15 +89,12 @@ module trg_record_queue
     end
   end
 
-  // head window
-  for (genvar k = 0; k < 4; k++) begin : g_head
-    assign head_valid[k] = count > 5'(k);
-    assign head_op[k] = entry[k];
-  end
+  assign head_valid = count != '0;
+  assign head_op = entry[0];
 
   // checks
   no_push_when_full : assert property (@(posedge clk) disable iff (!rst_n) !push || ready);
   no_remove_of_empty : assert property (@(posedge clk) disable iff (!rst_n)
-    !remove || head_valid[remove_position]);
+    !remove || (remove_fresh ? fresh_valid : head_valid));
 
 endmodule
