@@ -11,6 +11,9 @@ LAYOUT_EXE ?= /usr/local/bin/laypnr
 SIMULATOR_EXE ?= poppy
 EQUIVALENCE_EXE ?= eqcheck
 
+# Hooks of the layout flow that use the layout tool's own commands
+LAYOUT_HOOKS = POST_DETAIL_ROUTE_TCL=$(abspath tools/route_repair.tcl)
+
 # Pads, corner and filler cells, and the cells that scan and clock gating bring in later,
 # are kept out of synthesis.
 SYNTH_DONT_USE = sg13g2_IOPad* sg13g2_Corner sg13g2_Filler* sg13g2_sdf* sg13g2_dllrq* sg13g2_lgcp_1 \
