@@ -109,3 +109,15 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # the held response registers. They are bounded by one core period as well.
 set_max_delay 7.407 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
+# scan inputs
+# pix_data[7:0] also feed the scan inputs of the chain heads, and the timer checks a scan
+# input even with scan_en held at 0. The scan flip-flops' select is that constant here, so
+# no scan input is ever sampled in this mode; the shift mode times these paths at 40 ns.
+set_false_path -setup -from [get_ports {pix_data[*]}] -to [get_pins */SCD]
+
+# scan lockup latches
+# The lockup latches join the pixel tree's chain to the ring tree's and feed only scan
+# inputs, which are not selected in this mode. Nothing here relates pix_clk and ring_clk,
+# so they would be checked at the clocks' closest edges; the shift mode times them.
+set_false_path -setup -from [get_cells scan_lockup_*]

@@ -62,3 +62,25 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(flow_dir)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(flow_dir)/place_repair.tcl
+
+# Clock tree
+# Liberty's fanout limit of 8 binds the tree too. The tree is built for the flip-flops; the
+# SRAM clock pins and the record-port registers are hung on it afterwards, and repair then
+# runs on the layout constraints with the tree in place.
+export PRE_CTS_TCL = $(flow_dir)/cts_prepare.tcl
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.25 -max_sink_slew 0.22 -repair_clock_nets
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(flow_dir)/cts_repair.tcl
+export LAYOUT_SDC = $(flow_dir)/../constraints/llucmajor_trg_func.sdc
+export SHIFT_SDC = $(flow_dir)/../constraints/llucmajor_trg_shift.sdc
+# Setup read about 0.5 ns worse on the extracted layout than on the estimates that repair
+# works with, so repair keeps 0.4 ns in hand. The SRAMs' input hold needs 0.1 ns.
+export SETUP_SLACK_MARGIN = 0.4
+export HOLD_SLACK_MARGIN = 0.1
+# Setup repair may otherwise delay clock branches for near misses, which moved a gated
+# branch of the output queue 0.3 ns behind the other flip-flops, past the skew target.
+export SKIP_LAST_GASP = 1
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(flow_dir)/route_prepare.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

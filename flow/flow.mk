@@ -25,7 +25,7 @@ KIT_SLOW_LIBS = $(KIT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 flow_stages = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_WORK)) \
   NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(LAYOUT_EXE) \
-  SDC_FILE=$(abspath $(FLOW_SDC)) SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST))
+  SDC_FILE=$(abspath $(FLOW_SDC)) SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) $(LAYOUT_HOOKS)
 
 # Placement checks, slow-corner timing and views of the database $(1), in folder $(2)
 define check_placement
@@ -95,3 +95,74 @@ floorplan-check: $(FLOW_WORK)/place/check.log scripts/check_floorplan.tcl
 # Netlist after global placement against the RTL
 equivalence: $(FLOW_WORK)/global_place/check.log
 	$(call check_equivalence,$(FLOW_WORK)/equivalence,$(FLOW_WORK)/global_place/$(FLOW_TOP).v)
+
+FLOW_FINAL = $(FLOW_WORK)/final
+FLOW_VIEWS = $(FLOW_WORK)/views
+FLOW_GDS = $(FLOW_FINAL)/$(FLOW_TOP).gds
+KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+
+.PHONY: cts route gds views layout-picture
+
+# Clock tree and repair, then hold repair in the shift mode
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts_prepare.tcl flow/cts_repair.tcl flow/shift_hold.tcl \
+  $(FLOW_SDC) constraints/llucmajor_trg_shift.sdc
+	$(flow_stages) do-4_1_cts
+	$(flow_stages) run RUN_SCRIPT=$(abspath flow/shift_hold.tcl) RUN_LOG_NAME_STEM=4_2_shift_hold
+
+# Global routing with repair and antenna diodes, detailed routing, fill cells
+route: $(FLOW_RESULTS)/5_route.odb
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/route_prepare.tcl
+	$(flow_stages) do-5_1_grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb tools/route_repair.tcl
+	$(flow_stages) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, DEF (written before extraction), netlist and parasitics
+$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_route.odb
+	$(flow_stages) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+# GDS of the cells and wires, then seal ring and fill in the top cell
+gds: $(FLOW_GDS) $(FLOW_FINAL)/$(FLOW_TOP).odb
+
+$(FLOW_RESULTS)/6_1_merged.gds: $(FLOW_RESULTS)/6_final.def
+	$(flow_stages) do-gds
+
+$(FLOW_GDS): $(FLOW_RESULTS)/6_1_merged.gds flow/fill.py
+	mkdir -p $(FLOW_FINAL)
+	set -- $$(awk '/^UNITS DISTANCE/ {unit = $$4} /^DIEAREA/ {print $$7 / unit, $$8 / unit}' $(FLOW_RESULTS)/6_final.def); \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+	  -rd width=$$1 -rd height=$$2 -rd output=$(abspath $(FLOW_FINAL))/sealring.gds > $(FLOW_FINAL)/sealring.log 2>&1
+	FILL_INPUT=$< FILL_TOP=$(FLOW_TOP) FILL_SEAL=$(FLOW_FINAL)/sealring.gds FILL_EDGE=45 FILL_OUTPUT=$(basename $@).partial.gds \
+	  klayout -zz -r flow/fill.py > $(FLOW_FINAL)/fill.log 2>&1 || { tail -20 $(FLOW_FINAL)/fill.log; exit 1; }
+	mv $(basename $@).partial.gds $@
+	grep '^Fill:' $(FLOW_FINAL)/fill.log
+
+# Database of the final DEF for the sign-off command, which reads the pad and bond-pad views
+# from it
+$(FLOW_FINAL)/$(FLOW_TOP).odb: $(FLOW_RESULTS)/6_final.def flow/def_database.tcl
+	mkdir -p $(FLOW_FINAL)
+	DATABASE_LEFS='$(KIT_TECH_LEF) $(KIT_LEFS)' DATABASE_DEF=$< DATABASE_ODB=$@ \
+	  openroad -no_init -no_splash -exit flow/def_database.tcl > $(FLOW_FINAL)/database.log 2>&1
+
+# Hand-off views from the routed database: GDS, LEF, Liberty at each corner, netlist,
+# parasitics and constraints
+views: $(FLOW_VIEWS)/$(FLOW_TOP)_typ.lib
+
+$(FLOW_VIEWS)/$(FLOW_TOP)_typ.lib: $(FLOW_GDS) flow/views.tcl
+	mkdir -p $(FLOW_VIEWS)
+	for corner in slow fast typ; do \
+	  $(flow_stages) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=7_views_$$corner VIEW_CORNER=$$corner \
+	    VIEW_DIR=$(abspath $(FLOW_VIEWS)) VIEW_SDC=$(abspath $(FLOW_SDC)) > /dev/null || exit 1; \
+	done
+	cp $(FLOW_GDS) $(FLOW_VIEWS)/$(FLOW_TOP).gds
+	cp constraints/llucmajor_trg_shift.sdc $(FLOW_VIEWS)/$(FLOW_TOP)_shift.sdc
+	ls $(FLOW_VIEWS)
+
+# Picture of the final GDS
+layout-picture: $(FLOW_FINAL)/$(FLOW_TOP).png
+
+$(FLOW_FINAL)/$(FLOW_TOP).png: $(FLOW_GDS) flow/layout_picture.py
+	PICTURE_GDS=$< PICTURE_PNG=$@ klayout -zz -r flow/layout_picture.py

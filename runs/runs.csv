@@ -2,3 +2,18 @@ run,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 001,synthesis,4bca021,-1.000,-349.7,,,,2680294,first synthesis of the whole RTL; 74848 cells (70118 without buffers and ties); slack by ideal clocks and fan-out wires before repair
 001,global placement,8e3b772,-1.934,-24.3,,,,,scan flip-flops in; worst path output queue byte select
 001,detailed placement,8e3b772,0.537,0.0,,,,1924274,after resizing and repair; core utilization 55.8%; 71698 cells at OUT_QUEUE_DEPTH 8
+002,clock tree,8e3b772+flow,-53.006,-2195.6,0.100,,,,layout SDC with scan_en and test_mode free; ring_dout under the working mode's crossing bound
+002,clock tree,8e3b772+flow,-0.831,-31.8,0.100,,,,scan_en free; chain heads from pix_data[7:0] under the crossing bound stopped repair
+002,clock tree,8e3b772+flow,0.203,0.0,0.100,,,,working-mode SDC with a setup exception for the chain heads; shift-mode hold pass after
+003,global route,8e3b772+flow,-0.32,-0.3,,1754,,1995493,no setup margin; overflow counts tracks over the adjusted capacity (all edges keep free tracks)
+003,detailed route,8e3b772+flow,-0.50,-1.5,,,0,1995503,no setup margin; union loop 0.50 ns short after extraction
+003,detailed route,8e3b772+flow,0.116,0.0,0.271,,0,,SETUP_SLACK_MARGIN 0.4; core_clk met after extraction at the slow corner
+004,detailed route,8e3b772+flow,0.116,0.0,-1.968,,0,,record outputs with a hold exception; one corner at a time they miss by 1.97 ns (slow) and 1.05 ns (fast)
+004,detailed route,8e3b772+flow,0.116,0.0,0.097,,0,,own rec_clk pad driver and hold repair on the record outputs; record hold +2.366 slow and +0.748 fast
+005,detailed route,RTL before 04debc9+flow,,,,,0,,slow-corner skew 0.685 ns (fail) with repair free to move clock branches
+005,detailed route,RTL before 04debc9+flow,,,,,0,,SKIP_LAST_GASP and record search 400 um; skew 0.604 ns (fail)
+005,detailed route,RTL before 04debc9+flow,,,,,0,,early branches padded and record leaf 0.15 ns late; skew 0.483 ns slow and 0.147 ns fast
+006,clock tree,04debc9+flow,0.625,0.0,0.100,,,,final RTL; placement estimates at the slow corner; shift-mode hold pass from 0.041 to 0.100
+006,global route,04debc9+flow,0.62,0.0,,4162,,,tracks over the adjusted capacity on 3407 edges; every edge keeps free tracks
+006,detailed route,04debc9+flow,0.28,0.0,0.117,,0,2008847,one round of repair on extracted wires; sign-off slow setup -2.317 (scan inputs) and -0.160 on core paths; typ -0.086; utilization 58%
+007,GDS,04debc9+flow,,,,,,,seal ring and fill; kit density deck: all chip densities pass (GatPoly 15.2%); M2Fil.h 6 windows under 25% (lowest 19.7%)

@@ -5,7 +5,8 @@ design = "design.json"
 [files]
 synth = "build/flow/results/ihp-sg13g2/llucmajor_trg/base/1_2_yosys.v"
 def = "build/flow/results/ihp-sg13g2/llucmajor_trg/base/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/llucmajor_trg/base/6_final.gds"
+odb = "build/flow/final/llucmajor_trg.odb"
+gds = "build/flow/final/llucmajor_trg.gds"
 
 # modes
 [[mode]]

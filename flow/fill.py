@@ -1,0 +1,140 @@
+# Seal ring and fill in the top cell of the final GDS
+import fnmatch
+import os
+
+import klayout.db as db
+
+layout = db.Layout()
+layout.read(os.environ["FILL_INPUT"])
+top = layout.cell(os.environ["FILL_TOP"])
+dbu = layout.dbu
+
+
+def um(value):
+    return int(round(value / dbu))
+
+
+def layer(number, datatype=0):
+    return layout.layer(number, datatype)
+
+
+# The SRAMs and bond pads are kept out of all fill, and the I/O cells out of the fill of the
+# device layers and top metals, so the shapes of cells that are kept out are not read. Where
+# the standard-cell rows are kept out whole as well, the cells are not read either.
+KEPT_OUT_CELLS = ("RM_IHPSG13*", "bondpad*")
+PAD_CELLS = ("sg13g2_IOPad*", "sg13g2_Corner*", "sg13g2_Filler*")
+
+
+def shapes_of(layers, with_cells, with_pads):
+    region = db.Region()
+    for number, datatype in layers:
+        shapes = top.begin_shapes_rec(layer(number, datatype))
+        skipped = KEPT_OUT_CELLS + (() if with_pads else PAD_CELLS) + (() if with_cells else ("sg13g2_*",))
+        for pattern in skipped:
+            shapes.unselect_cells(pattern)
+        if not with_cells and with_pads:
+            for pattern in PAD_CELLS:
+                shapes.select_cells(pattern)
+        region += db.Region(shapes)
+    return region.merged()
+
+
+# Seal ring
+# The kit's seal ring is copied flat into the top cell, so that the GDS holds no cell that
+# the layout database lacks.
+seal = db.Layout()
+seal.read(os.environ["FILL_SEAL"])
+seal_top = seal.top_cell()
+for index in seal.layer_indexes():
+    info = seal.get_info(index)
+    region = db.Region(seal_top.begin_shapes_rec(index))
+    if not region.is_empty():
+        top.shapes(layout.layer(info)).insert(region)
+
+# Fill area
+# Fill stays inside the seal ring and off the bond pads and SRAMs, whose layouts are the
+# kit's own, but Metal5 and the top metals fill over the SRAMs, which end at Metal4. Metal1 to Metal5 fill the gaps in the I/O cells too, which Metal2 needs to reach
+# its global density, while the device layers and top metals stay off them. Activ, GatPoly and
+# Metal1 also stay off the standard-cell rows, which leave them no room at the wells' and
+# rails' spacing.
+die = top.bbox()
+inner = db.Region(die.enlarged(-um(float(os.environ["FILL_EDGE"]))))
+kept_out = db.Region()
+sram_tops = db.Region()
+pads = db.Region()
+rows = db.Region()
+for instance in top.each_inst():
+    name = instance.cell.name
+    box = instance.bbox()
+    if any(fnmatch.fnmatchcase(name, pattern) for pattern in KEPT_OUT_CELLS):
+        kept_out.insert(box.enlarged(um(2.0)))
+        if name.startswith("RM_IHPSG13"):
+            sram_tops.insert(box.enlarged(um(2.0)))
+    elif any(fnmatch.fnmatchcase(name, pattern) for pattern in PAD_CELLS):
+        pads.insert(box)
+    elif name.startswith("sg13g2_"):
+        rows.insert(box)
+kept_out.merge()
+pads.merge()
+rows.merge()
+
+# Each layer: drawn layers with their spacing to fill, tile size, spacing between tiles, and
+# the spacing to the standard-cell rows where these are kept out whole. The figures follow
+# the kit's fill rules (AFil, MFil and TMnFil) with some room. The cells carry no Metal3 and
+# above. Metal2 to Metal5 get a second pass of small tiles and a third of narrow strips along
+# the routing direction in the gaps that the first leaves, which the core's 800 um windows
+# need to reach 25%.
+plans = [
+    ("Activ", 1, [((1, 23), 0.0)], (3.4, 3.4), 1.6, 1.5),
+    ("Metal1", 8, [((8, 0), 0.6), ((8, 2), 0.6), ((8, 23), 0.0)], (2.0, 2.5), 0.6, 0.6),
+    ("Metal2", 10, [((10, 0), 0.6), ((10, 2), 0.6), ((10, 23), 0.0)], (2.5, 2.0), 0.6, None),
+    ("Metal3", 30, [((30, 0), 0.6), ((30, 2), 0.6), ((30, 23), 0.0)], (2.0, 2.5), 0.6, None),
+    ("Metal4", 50, [((50, 0), 0.6), ((50, 2), 0.6), ((50, 23), 0.0)], (2.5, 2.0), 0.6, None),
+    ("Metal5", 67, [((67, 0), 0.6), ((67, 2), 0.6), ((67, 23), 0.0)], (2.0, 2.5), 0.6, None),
+    ("Metal2", 10, [((10, 0), 0.5), ((10, 2), 0.5), ((10, 22), 0.5), ((10, 23), 0.0)], (1.2, 1.2), 0.5, None),
+    ("Metal3", 30, [((30, 0), 0.5), ((30, 2), 0.5), ((30, 22), 0.5), ((30, 23), 0.0)], (1.2, 1.2), 0.5, None),
+    ("Metal4", 50, [((50, 0), 0.5), ((50, 2), 0.5), ((50, 22), 0.5), ((50, 23), 0.0)], (1.2, 1.2), 0.5, None),
+    ("Metal5", 67, [((67, 0), 0.5), ((67, 2), 0.5), ((67, 22), 0.5), ((67, 23), 0.0)], (1.2, 1.2), 0.5, None),
+    ("Metal2", 10, [((10, 0), 0.45), ((10, 2), 0.45), ((10, 22), 0.45), ((10, 23), 0.0)], (1.0, 4.0), 0.45, None),
+    ("Metal3", 30, [((30, 0), 0.45), ((30, 2), 0.45), ((30, 22), 0.45), ((30, 23), 0.0)], (4.0, 1.0), 0.45, None),
+    ("Metal4", 50, [((50, 0), 0.45), ((50, 2), 0.45), ((50, 22), 0.45), ((50, 23), 0.0)], (1.0, 4.0), 0.45, None),
+    ("Metal5", 67, [((67, 0), 0.45), ((67, 2), 0.45), ((67, 22), 0.45), ((67, 23), 0.0)], (4.0, 1.0), 0.45, None),
+    ("TopMetal1", 126, [((126, 0), 3.0), ((126, 2), 3.0), ((126, 23), 0.0)], (10.0, 5.0), 3.0, None),
+    ("TopMetal2", 134, [((134, 0), 3.0), ((134, 2), 3.0), ((134, 23), 0.0)], (5.0, 10.0), 3.0, None),
+]
+
+# Fill tiles are laid in a scratch cell and copied flat into the top cell.
+die_area = die.area() * dbu * dbu
+for name, number, keepouts, (width, height), space, row_space in plans:
+    in_pads = number in (8, 10, 30, 50, 67)
+    free = inner - (kept_out - sram_tops if number in (67, 126, 134) else kept_out)
+    if not in_pads:
+        free -= pads.sized(um(2.0))
+    if row_space is not None:
+        free -= rows.sized(um(row_space))
+    for (keep_number, keep_datatype), distance in keepouts:
+        keep = shapes_of([(keep_number, keep_datatype)], row_space is None and number == 10, in_pads)
+        if distance > 0:
+            keep = keep.sized(um(distance))
+        free -= keep
+
+    tile_layout_cell = layout.create_cell(f"fill_tile_{name}")
+    tile_layout_cell.shapes(layer(number, 22)).insert(db.Box(0, 0, um(width), um(height)))
+    scratch = layout.create_cell(f"fill_scratch_{name}")
+    footprint = db.Box(0, 0, um(width + space), um(height + space))
+    scratch.fill_region(free, tile_layout_cell.cell_index(), footprint, die.p1)
+    tiles = db.Region(scratch.begin_shapes_rec(layer(number, 22))).merged()
+    top.shapes(layer(number, 22)).insert(tiles)
+    scratch.delete()
+    tile_layout_cell.delete()
+
+    # GatPoly fill crosses each Activ tile as a 2 um strip with 0.18 um end caps (GFil.j), as
+    # the kit's own filler does, since the Activ tiles take all the room left beside the rows.
+    if name == "Activ":
+        strips = tiles.sized(um(0.18), -um(0.7), 2)
+        top.shapes(layer(5, 22)).insert(strips)
+        print(f"Fill: {'GatPoly':10s} {strips.count():9d} tiles, {100.0 * strips.area() * dbu * dbu / die_area:5.1f} % of the die")
+
+    print(f"Fill: {name:10s} {tiles.count():9d} tiles, {100.0 * tiles.area() * dbu * dbu / die_area:5.1f} % of the die")
+
+layout.write(os.environ["FILL_OUTPUT"])
