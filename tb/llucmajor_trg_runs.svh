@@ -101,7 +101,33 @@
     send_empty(2);
     wait_beats();
     expect_model_triggers(1, "chain of links");
+    late_chain_case();
     write_threshold(TRACK_MIN_PIXELS, 5);
+  endtask
+
+  // The label stored at column 3 is joined to four older clusters at columns 10 to 16, so the
+  // last links are still in flight when word 3 is read ahead for the next frame. The next
+  // frame's run at column 3 completes the track with 26 pixels.
+  task automatic late_chain_case();
+    frame_t f;
+    write_threshold(TRACK_MIN_PIXELS, 26);
+    mark_triggers();
+    f = '0;
+    f[17][5] = 1'b1;
+    send_frame(f);
+    f[15][5] = 1'b1;
+    send_frame(f);
+    f[13][5] = 1'b1;
+    send_frame(f);
+    f[11][5] = 1'b1;
+    send_frame(f);
+    send_frame(line('0, 5, 3, 17));
+    f = '0;
+    f[3][5] = 1'b1;
+    send_frame(f);
+    send_empty(2);
+    wait_beats();
+    expect_model_triggers(1, "chain of links late in the frame");
   endtask
 
   task automatic aligned_latch();
@@ -278,6 +304,198 @@
     check_counters("shower end");
   endtask
 
+  // FRESH a, ADD a, ADD a, FRESH b and JOIN a b back to back, so that the JOIN's read of a can
+  // fall on the edge of the last ADD's write. Fresh runs in column 6 move the JOIN one to three operations later,
+  // and one after it gives the JOIN a FRESH to pair with. The nine-pixel cluster fires on the JOIN.
+  task automatic back_to_back_join();
+    frame_t f;
+    mark_triggers();
+    for (int variant = 0; variant < 7; variant++) begin
+      int between = variant < 4 ? variant : variant - 4;
+      f = '0;
+      f[3][10] = 1'b1;
+      f[4][10] = 1'b1;
+      f[5][10] = 1'b1;
+      f[5][14] = 1'b1;
+      for (int k = 0; k < between; k++)
+        f[6][2 * k] = 1'b1;
+      f = set_run(f, 6, 10, 14);
+      if (variant >= 4)
+        f[6][18] = 1'b1;
+      send_frame(f);
+      send_empty(2);
+    end
+    wait_beats();
+    expect_model_triggers(7, "back-to-back join");
+  endtask
+
+  // Cluster b fires on its own FRESH (five pixels in column 4) and is linked under a, the run
+  // before it in the same column and so the lower label, by the run at column 5. Fresh runs
+  // around them put the link 1 to 6 entries after FRESH b, from before the flag to after it. With
+  // a backlog, four JOINs of the previous frame's pixels go first, so the link is made long
+  // before the record unit writes b, and FRESH b can pair with one of them.
+  task automatic flag_meets_link(bit backlog);
+    frame_t f;
+    frame_t helpers;
+    mark_triggers();
+    for (int offset = 1; offset <= 6; offset++) begin
+      int trailing = offset - 1 < 2 ? offset - 1 : 2;
+      int leading = offset - 1 - trailing;
+      helpers = '0;
+      f = '0;
+      if (backlog)
+        for (int k = 0; k < 4; k++) begin
+          helpers[0][4 * k] = 1'b1;
+          helpers[1][4 * k + 1] = 1'b1;
+          f[0][4 * k + 1] = 1'b1;
+        end
+      f[4][6] = 1'b1;
+      f = set_run(f, 4, 8, 12);
+      for (int k = 0; k < trailing; k++)
+        f[4][16 + 2 * k] = 1'b1;
+      for (int k = 0; k < leading; k++)
+        f[5][2 * k] = 1'b1;
+      f = set_run(f, 5, 6, 8);
+      send_frame(helpers);
+      send_frame(f);
+      send_empty(2);
+    end
+    wait_beats();
+    expect_model_triggers(6, backlog ? "flag and link behind joins" : "flag and link");
+  endtask
+
+  // a track that fires at once and then has a run in every frame for 19 more frames
+  task automatic long_lived_cluster();
+    frame_t f;
+    mark_triggers();
+    send_frame(set_run('0, 1, 8, 12));
+    for (int k = 1; k < 20; k++) begin
+      f = '0;
+      f[k < 17 ? 1 + k : 18][10] = 1'b1;
+      send_frame(f);
+    end
+    send_empty(2);
+    wait_beats();
+    expect_model_triggers(1, "long-lived cluster");
+  endtask
+
+  // Three pairs of tracks, each pair expiring in one frame, while five columns of pixels that
+  // are born in pairs and joined a frame later keep the record unit busy with JOINs.
+  task automatic expiry_among_joins();
+    frame_t f;
+    int pair_columns [3][2] = '{'{2, 14}, '{6, 18}, '{10, 2}};
+    mark_triggers();
+    for (int t = 0; t < 22; t++) begin
+      f = '0;
+      if (t < 3) begin
+        f = set_run(f, pair_columns[t][0], 15, 19);
+        f = set_run(f, pair_columns[t][1], 15, 19);
+      end
+      if (t >= 9)
+        for (int c = 0; c < COLUMNS; c += 4)
+          for (int band = 0; band < 3; band++) begin
+            int base = 1 + 5 * band;
+            int phase = (t + band) % 3;
+            if (phase == 0) begin
+              f[c][base] = 1'b1;
+              f[c][base + 2] = 1'b1;
+            end else if (phase == 1) begin
+              f[c][base + 1] = 1'b1;
+            end
+          end
+      send_frame(f);
+    end
+    wait_beats();
+    expect_model_triggers(6, "expiry among joins");
+  endtask
+
+  // The run at column 8 touches B (column 7), A (column 8) and C (column 9) of the previous frame,
+  // so its second equivalence is an entry of its own, which links C under A. A is the oldest
+  // cluster, lit since three frames before. The joined cluster's last frame is the run's, and a
+  // wrong one sends the record before its expiry frame, so the case is repeated at six spacings
+  // against the sweep.
+  task automatic equivalence_only_join();
+    frame_t f;
+    mark_triggers();
+    for (int spacing = 2; spacing < 8; spacing++) begin
+      f = '0;
+      f[8][3] = 1'b1;
+      send_frame(f);
+      send_frame(f);
+      send_frame(f);
+      f[7][8] = 1'b1;
+      f[9][12] = 1'b1;
+      send_frame(f);
+      send_frame(set_run('0, 8, 4, 13));
+      send_empty(spacing);
+    end
+    wait_beats();
+    expect_model_triggers(6, "equivalence-only join");
+  endtask
+
+  // Arrival frames 1, 2, 2, 2, 1 along axis 0 (one row, columns 3 to 7) and along axis 1 (one
+  // column, rows 4 to 8). Only the ends of the long axis count, and both were there in the first
+  // frame, so each cluster passes the track test on its JOIN.
+  task automatic rise_and_fall();
+    frame_t f;
+    mark_triggers();
+    f = '0;
+    f[3][12] = 1'b1;
+    f[7][12] = 1'b1;
+    send_frame(f);
+    f = '0;
+    f[4][12] = 1'b1;
+    f[5][12] = 1'b1;
+    f[6][12] = 1'b1;
+    send_frame(f);
+    send_empty(2);
+    f = '0;
+    f[15][4] = 1'b1;
+    f[15][8] = 1'b1;
+    send_frame(f);
+    send_frame(set_run('0, 15, 5, 7));
+    send_empty(2);
+    wait_beats();
+    expect_model_triggers(2, "arrival rising then falling");
+  endtask
+
+  // Up to four runs in each of three neighbouring columns, one to three rows long. Dense windows
+  // have four runs a column, one row apart and up to six rows long, so that one run can touch
+  // five or more clusters and a column can ask for more than four equivalences.
+  function automatic frame_t random_window(int c, bit dense);
+    frame_t f;
+    f = '0;
+    for (int cc = c - 1; cc <= c + 1; cc++) begin
+      int row = random_below(3);
+      int runs = dense ? 4 : 1 + random_below(4);
+      for (int k = 0; k < runs; k++) begin
+        int length = 1 + random_below(dense && k > 0 ? 6 : 3);
+        if (row + length > ROWS)
+          break;
+        f = set_run(f, cc, row, row + length - 1);
+        row += length + 1 + (dense ? 0 : random_below(3));
+      end
+    end
+    return f;
+  endfunction
+
+  // Random windows over two frames, every other one dense, with both thresholds at 1, so that
+  // every cluster fires on its first write and its whole record is sent and checked. A case every seven frames keeps the
+  // record port ahead of the expiries.
+  task automatic labeler_patterns(int cases);
+    write_threshold(TRACK_MIN_PIXELS, 1);
+    write_threshold(TRACK_MIN_SPAN, 1);
+    for (int n = 0; n < cases; n++) begin
+      int c = 1 + random_below(COLUMNS - 2);
+      send_frame(random_window(c, n % 2 == 1));
+      send_frame(random_window(c, n % 2 == 1));
+      send_empty(5);
+    end
+    run_out();
+    write_threshold(TRACK_MIN_PIXELS, 5);
+    write_threshold(TRACK_MIN_SPAN, 5);
+  endtask
+
   task automatic run_directed();
     frame_t f;
     int baseline;
@@ -432,8 +650,54 @@
     write_control(16'h0003);
     run_out();
     check_counters("thresholds and enables");
+
+    // cases from the protocol models
+    back_to_back_join();
+    run_out();
+    flag_meets_link(0);
+    flag_meets_link(1);
+    run_out();
+    long_lived_cluster();
+    run_out();
+    expiry_among_joins();
+    run_out();
+    check_counters("protocol model cases");
+
+    // equivalence-only join, arrival rising then falling, and a chain linked late in the frame
+    equivalence_only_join();
+    run_out();
+    rise_and_fall();
+    run_out();
+    model.quiet = 1;
+    late_chain_case();
+    model.quiet = 0;
+    write_threshold(TRACK_MIN_PIXELS, 5);
+    run_out();
+    note($sformatf("chain linked late in the frame: trigger %0.2f core cycles after the beat", worst_latency));
+    check_counters("equivalence-only join, rising and falling arrival, late chain");
+
+    // every label choice and equivalence of random neighbouring runs
+    labeler_patterns(80);
+    check_counters("labeler patterns");
     label_census("directed");
     check_counters("directed end");
+  endtask
+
+  // Four pixels in every column, then a run in every column that touches all four, which gives
+  // three JOINs a column and no FRESH behind them. The record unit takes two cycles a JOIN, so
+  // the record queue fills, the merge unit stalls and the op queue fills to its last entry.
+  task automatic join_burst();
+    frame_t f;
+    f = '0;
+    for (int c = 0; c < COLUMNS; c++)
+      for (int k = 0; k < 4; k++)
+        f[c][(c % 2 == 0 ? 0 : 12) + 2 * k] = 1'b1;
+    send_frame(f);
+    f = '0;
+    for (int c = 0; c < COLUMNS; c++)
+      f = set_run(f, c, c % 2 == 0 ? 1 : 13, c % 2 == 0 ? 5 : 17);
+    send_frame(f);
+    send_empty(2);
   endtask
 
   task automatic run_overload();
@@ -452,8 +716,9 @@
     wait_beats();
     expect_model_triggers(12, "twelve tracks");
 
-    // three runs in every column, each continuing its own cluster
+    // a burst of joins, then three runs in every column, each continuing its own cluster
     model.overload = 1;
+    join_burst();
     for (int t = 0; t < 12; t++) begin
       f = '0;
       for (int c = 0; c < COLUMNS; c++)
@@ -729,7 +994,126 @@
     end
     wait_beats();
     run_out();
+
+    // A latch on the edge after another, closer than the interface description allows. It takes
+    // the answer to the ID read ahead of it as a read of ID. The answers around it are left free,
+    // and the requests after it must be answered as usual.
+    begin
+      int first_tag;
+      int second_tag;
+      void'(ring_submit(1'b0, ID, 16'h0));
+      first_tag = ring_submit(1'b0, ID, 16'h0);
+      second_tag = ring_submit(1'b0, ID, 16'h0, 0);
+      ring_answer_free[first_tag] = 1;
+      ring_answer_free[second_tag] = 1;
+      ring_wait(second_tag, answer);
+      expect_register(ID, CHIP_ID, "after two latches on consecutive edges");
+      expect_register(TRACK_MIN_SPAN, 16'(SPAN_VALUES[4]), "after two latches on consecutive edges");
+    end
+    check_counters("before test mode");
+    test_mode_phase();
     check_counters("ring end");
+  endtask
+
+  // frames at the core rate, each with three beats past column 19 and a pixel that never fires
+  task automatic core_rate_frames(int count, real not_before = 0.0);
+    frame_t f;
+    f = '0;
+    f[10][10] = 1'b1;
+    for (int t = 0; t < count; t++) begin
+      send_frame(f, t == 0 ? not_before : 0.0);
+      for (int i = 0; i < 3; i++)
+        push_beat(1'b0, 22'h0);
+    end
+  endtask
+
+  // Between frames in test mode the core takes a beat past column 19 at every core edge, so
+  // COLUMNS_DROPPED only has to lie between its values at the request and at the answer.
+  task automatic test_mode_counters(string where);
+    logic [15:0] frames_value;
+    logic [15:0] runs_value;
+    logic [15:0] dropped_value;
+    logic [15:0] status_value;
+    logic [15:0] control_read;
+    int dropped_low;
+    dropped_low = model.columns_dropped;
+    read_register(FRAMES, frames_value);
+    read_register(RUNS, runs_value);
+    read_register(COLUMNS_DROPPED, dropped_value);
+    read_register(STATUS, status_value);
+    read_register(CONTROL, control_read);
+    expect_range(where, "FRAMES", int'(frames_value), model.frames, model.frames);
+    expect_range(where, "RUNS", int'(runs_value), model.runs, model.runs);
+    expect_range(where, "COLUMNS_DROPPED", int'(dropped_value), dropped_low, model.columns_dropped);
+    expect_range(where, "STATUS", int'(status_value), 16'h0010, 16'h0010);
+    expect_range(where, "CONTROL", int'(control_read), int'(control_value), int'(control_value));
+  endtask
+
+  // In test mode with scan_en low every domain runs on core_clk, so pixel beats and ring edges
+  // move to 0.5 ns before the core edges, and the dut takes a beat at every core edge. The
+  // record port carries scan outputs there and is not judged. CONTROL bits 8 and 9 must leave
+  // the core and the pixel link running.
+  task automatic test_mode_phase();
+    int on_tag;
+    logic [15:0] answer;
+
+    // enter under rst_n, released away from a core edge
+    @(posedge core_clk);
+    pixel_period = core_period;
+    pixel_phase = $realtime - 0.5;
+    @(negedge core_clk);
+    #(0.1);
+    fork
+      pulse_rst_n(41.0 * core_period);
+      begin
+        #(1.0);
+        test_mode = 1'b1;
+        port_free_until = 1.0e18;
+        ring_period = core_period;
+        ring_next_edge = pixel_phase + $ceil(($realtime + 150.0 - pixel_phase) / core_period) * core_period;
+      end
+    join
+    port_free_until = 1.0e18;
+
+    // frames, then the soft-reset bits held over several ring frames while frames go on
+    pixel_free_running = 1;
+    core_rate_frames(6, reset_allowance);
+    wait (beat_queue.size() == 0);
+    #(50.0 * core_period);
+    test_mode_counters("test mode");
+    on_tag = ring_submit(1'b1, CONTROL, control_value | CORE_SOFT_RESET | PIXEL_LINK_RESET);
+    ring_answer_free[on_tag] = 1;
+    for (int i = 0; i < 6; i++)
+      void'(ring_submit(1'b0, ID, 16'h0));
+    core_rate_frames(12);
+    write_register(CONTROL, control_value, answer);
+    if (answer !== control_value)
+      report_error($sformatf("test mode: CONTROL write of %04h answers %04h", control_value, answer));
+    core_rate_frames(4);
+    wait (beat_queue.size() == 0);
+    #(50.0 * core_period);
+    test_mode_counters("test mode, after CONTROL bits 8 and 9");
+
+    // back to the working mode under rst_n
+    pixel_free_running = 0;
+    free_run_until = $realtime;
+    #(10.0 * core_period);
+    pixel_period = 10.0;
+    pixel_phase = 2.5;
+    @(negedge core_clk);
+    #(0.1);
+    fork
+      pulse_rst_n(41.0 * core_period);
+      begin
+        #(1.0);
+        test_mode = 1'b0;
+        ring_period = 100.0;
+        ring_next_edge = ring_phase + $ceil(($realtime + 60.0 - ring_phase) / 100.0) * 100.0;
+      end
+    join
+    #(4.0 * ring_period);
+    send_frame(set_run('0, 6, 3, 8));
+    run_out();
   endtask
 
   function automatic int frames_at(real times [$], int values [$], real when);

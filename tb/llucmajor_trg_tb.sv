@@ -180,6 +180,7 @@ module llucmajor_trg_tb;
   logic [31:0] ring_request_of [int];
   logic [15:0] ring_answer_of [int];
   bit ring_answered [int];
+  bit ring_answer_free [int];
   real ring_latch_time [int];
   int ring_tags = 0;
   bit ring_gate = 1;
@@ -188,6 +189,7 @@ module llucmajor_trg_tb;
   real last_latch_time = 0.0;
   int filler_tag = -100;
   bit ring_parked = 0;
+  real ring_next_edge = -1.0;
 
   function automatic int ring_submit(logic write, logic [6:0] address, logic [15:0] data, bit shift = 1);
     int tag = ++ring_tags;
@@ -210,6 +212,11 @@ module llucmajor_trg_tb;
       return;
     begin
       logic [31:0] request = ring_request_of[tag];
+      if (ring_answer_free.exists(tag)) begin
+        ring_answer_of[tag] = response[15:0];
+        ring_answered[tag] = 1;
+        return;
+      end
       if (response[31:24] !== request[31:24] || response[23:16] !== 8'h00)
         report_error($sformatf("ring response %08h does not answer request %08h", response, request));
       if (!request[31] && request[30:24] == ID && response[15:0] !== CHIP_ID)
@@ -310,6 +317,10 @@ module llucmajor_trg_tb;
       #(0.3 * ring_period);
       ring_clk = 1'b0;
       edge_time = edge_time + ring_period;
+      if (ring_next_edge > $realtime) begin
+        edge_time = ring_next_edge;
+        ring_next_edge = -1.0;
+      end
 
       // a gated latch edge waits in the low phase
       if (ring_latch && !ring_gate) begin
