@@ -121,7 +121,7 @@ proc hang_on_tree {iterms location target name reach} {
   set dbu [$block getDbUnitsPerMicron]
   lassign $location x y
   set buffer [odb::dbInst_create $block $::leaf_master $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   [$buffer findITerm X] connect $output
   foreach iterm $iterms {
     $iterm connect $output
@@ -242,7 +242,7 @@ foreach group $groups index {0 1} {
   } else {
     lassign $location x y
     set buffer [odb::dbInst_create $block $::leaf_master clock_record_$index]
-    set output [odb::dbNet_create $block clock_record_$index]
+    set output [odb::dbNet_create $block clock_record_${index}_net]
     [$buffer findITerm A] connect $record_net
     [$buffer findITerm X] connect $output
     foreach iterm $iterms {
@@ -252,7 +252,7 @@ foreach group $groups index {0 1} {
     $buffer setPlacementStatus PLACED
     global_connect
     set_dont_touch [get_cells clock_record_$index]
-    set_dont_touch [get_nets clock_record_$index]
+    set_dont_touch [get_nets clock_record_${index}_net]
   }
 }
 

@@ -2,16 +2,20 @@
 include = "signoff/llucmajor_trg.limits.toml"
 design = "design.json"
 
+# the flow's work folder, so that a layout built elsewhere can be judged with -D layout=...
+[vars]
+layout = "build/flow"
+
 # The kit's extra DRC rules run on one core and take over an hour at this size; as at a
 # release of a design over 10,000 cells, the main rules and the density rules run.
 [decks]
 extra_rules = false
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/llucmajor_trg/base/1_2_yosys.v"
-def = "build/flow/results/ihp-sg13g2/llucmajor_trg/base/6_final.def"
-odb = "build/flow/final/llucmajor_trg.odb"
-gds = "build/flow/final/llucmajor_trg.gds"
+synth = "$layout/results/ihp-sg13g2/llucmajor_trg/base/1_2_yosys.v"
+def = "$layout/results/ihp-sg13g2/llucmajor_trg/base/6_final.def"
+odb = "$layout/final/llucmajor_trg.odb"
+gds = "$layout/final/llucmajor_trg.gds"
 
 # modes
 [[mode]]
