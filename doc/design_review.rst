@@ -35,7 +35,7 @@ First round
      - high
      - Every label's root entry points straight at the root, and children are
        freed twelve frames after their own link, so depth plays no part.
-     - run ``test=chains``; message model
+     - run ``test=directed`` (R2 case); message model
    * - R3
      - Forwarding matched parent values. A read and a write of one SRAM word on
        one edge is undefined, and a garbage value could join the wrong cluster.
@@ -44,8 +44,8 @@ First round
        the edge it is written and ignores any word written before its
        judgement. The SRAM model returns X and fails an assertion on a
        same-edge read and write.
-     - run ``test=chains`` (labels 9 and 3 across columns c-1 to c+1); every
-       run, through the SRAM model's assertion
+     - run ``test=directed`` (runs at c-1 and c+1 joined at c, 160 times
+       across the sweep); every run, through the SRAM model's assertion
    * - R4
      - The record unit read a root's record before the two updates ahead of it
        were written, so a one-pixel track over five columns ended with 3 of 5
@@ -68,7 +68,7 @@ First round
      - Slot-valid vector cleared by rst_n and the core soft reset; a short
        frame leaves its slot invalid; the core restarts at a marker; fresh
        labels write their record whole.
-     - runs ``test=resets``, ``test=directed`` (early marker); gate-level runs
+     - runs ``test=resets``, ``test=framing`` (early marker); gate-level runs
        from random starts
    * - R7
      - A full op queue dropped an entry after its run had a label and was
@@ -98,7 +98,8 @@ First round
      - high
      - Look-ups answer roots at once, so no entry hops at any depth; the budget
        counts the pad and the second read of a join.
-     - run ``test=chains`` (``FIGURE trigger_cycles``)
+     - runs ``test=workload`` and ``test=directed`` (a label four links
+       below its root; ``FIGURE trigger_cycles``)
    * - R11
      - A fold needs a second record read, so 27 joins a frame need more slots
        than the frame has.
@@ -159,7 +160,8 @@ Second round
      - high
      - A flagged root is freed only when the record unit reports its record
        queued or counted as dropped.
-     - run ``test=overload`` (flagged expiry with full queues)
+     - run ``test=overload`` (twelve tracks expiring while 60 JOINs fill the
+       record queue)
    * - S4
      - Scan capture was timed in no mode, so paths between the former domains
        could fail hold on the tester.
@@ -172,7 +174,8 @@ Second round
      - high
      - The root table in flip-flops answers every look-up with a root, so no
        entry hops; the fold's second read is in the budget (20 cycles).
-     - run ``test=chains`` (``FIGURE trigger_cycles``)
+     - runs ``test=workload`` and ``test=directed`` (chain made late in a
+       frame, latency checked against 22 cycles)
    * - S6
      - Joins need two record reads, so 27 joins a frame take 54 cycles and the
        op queue overflows, while ``ops_per_frame`` was measured on traffic
@@ -209,7 +212,7 @@ cases marked M.
      - The record unit flags the root of every record it writes with the
        fired bit set, a JOIN carries the fired bits into the survivor, and a
        link carries the dead root's flag.
-     - protocol models; run ``test=directed``
+     - protocol models; run ``test=directed`` (model cases 2 and 3)
    * - T2
      - Column 0 of a frame waited for frame f-1 words read after column 19,
        pushing the trigger latency past 22 cycles.
@@ -234,9 +237,11 @@ cases marked M.
      - Joins far from any fresh label cannot pair, so the record port runs
        below 27 operations a frame on join-heavy traffic.
      - medium
-     - Not fixed. The specification states the real rate, 27 / (1 + j) for a
-       fraction j of unpaired joins, and the workload measures it.
-     - run ``test=workload``; listed as open
+     - A JOIN pairs with the first FRESH anywhere in the record queue, which
+       removed the drops of the workload at 27 entries a frame. Joins with no
+       FRESH queued behind them still cost a cycle; the specification states
+       the rate, 27 / (1 + j).
+     - run ``test=workload`` (no drops at 27 a frame)
    * - T6
      - A burst of four isolated runs a column right after reset empties the
        eight-label prefetch buffer, which refills one label a cycle, while
@@ -251,7 +256,8 @@ cases marked M.
      - medium
      - Not fixed; stated in the specification. Per-axis order bits were
        added to the record.
-     - listed as open
+     - run ``test=directed`` (arrival frames 1, 2, 2, 2, 1 pass, as
+       specified); listed as open
    * - T8
      - The label table's look-ups do not fit the planned channel and double
        the cell estimate.
