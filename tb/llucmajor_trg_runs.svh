@@ -496,6 +496,96 @@
     write_threshold(TRACK_MIN_SPAN, 5);
   endtask
 
+  // Frame f-1 holds lone pixels in columns 9 to 11, given as a row list per column, and frame f
+  // holds runs in column 10 that touch chosen ones among them.
+  task automatic touch_window(int left_rows [$], int middle_rows [$], int right_rows [$], int low [$], int high [$]);
+    frame_t f;
+    f = '0;
+    foreach (left_rows[i])
+      f[9][left_rows[i]] = 1'b1;
+    foreach (middle_rows[i])
+      f[10][middle_rows[i]] = 1'b1;
+    foreach (right_rows[i])
+      f[11][right_rows[i]] = 1'b1;
+    send_frame(f);
+    f = '0;
+    foreach (low[i])
+      f = set_run(f, 10, low[i], high[i]);
+    send_frame(f);
+    send_empty(5);
+  endtask
+
+  // Runs in column 10 that touch several clusters of frame f-1, as the k-th run of the column
+  // behind lone pixels at rows 0, 2 and 4, with both thresholds at 1 so that every cluster's
+  // record is checked whole. A wrong smallest label or a wrong equivalence among the four kept
+  // of the column leaves two clusters apart or joins a third.
+  task automatic touch_cases();
+    int none [$];
+    int left_rows [$];
+    int middle_rows [$];
+    int right_rows [$];
+    int low [$];
+    int high [$];
+    write_threshold(TRACK_MIN_PIXELS, 1);
+    write_threshold(TRACK_MIN_SPAN, 1);
+
+    // the run touches the first two runs of column 9
+    for (int k = 0; k < 4; k++) begin
+      low.delete();
+      high.delete();
+      for (int i = 0; i < k; i++) begin
+        low.push_back(2 * i);
+        high.push_back(2 * i);
+      end
+      low.push_back(8);
+      high.push_back(9);
+      left_rows = '{7, 9};
+      touch_window(left_rows, none, none, low, high);
+    end
+
+    // four equivalences in the column, one of them ahead of the run with the other three, and a
+    // fourth run in column 11 that no run touches
+    left_rows = '{7, 11};
+    middle_rows = '{9, 13};
+    right_rows = '{7, 11, 15, 19};
+    for (int k = 1; k < 4; k++) begin
+      low.delete();
+      high.delete();
+      for (int i = 0; i < k - 1; i++) begin
+        low.push_back(2 * i);
+        high.push_back(2 * i);
+      end
+      low.push_back(7);
+      high.push_back(7);
+      low.push_back(10);
+      high.push_back(13);
+      touch_window(left_rows, middle_rows, right_rows, low, high);
+    end
+
+    // the fourth run of the column with equivalences from columns 10 and 11 only, with column 9
+    // empty or holding four runs that it does not touch
+    low = '{0, 2, 4, 18};
+    high = '{0, 2, 4, 21};
+    middle_rows = '{17, 21};
+    right_rows = '{19};
+    touch_window(none, middle_rows, right_rows, low, high);
+    left_rows = '{7, 9, 11, 13};
+    touch_window(left_rows, middle_rows, right_rows, low, high);
+
+    // the fourth run touching the last two runs of column 9, so that column 9's fourth run gives
+    // an equivalence
+    low = '{0, 2, 4, 15};
+    high = '{0, 2, 4, 19};
+    left_rows = '{7, 11, 15, 19};
+    middle_rows = '{17};
+    right_rows = '{15, 19};
+    touch_window(left_rows, middle_rows, right_rows, low, high);
+
+    run_out();
+    write_threshold(TRACK_MIN_PIXELS, 5);
+    write_threshold(TRACK_MIN_SPAN, 5);
+  endtask
+
   task automatic run_directed();
     frame_t f;
     int baseline;
@@ -679,6 +769,8 @@
     // every label choice and equivalence of random neighbouring runs
     labeler_patterns(80);
     check_counters("labeler patterns");
+    touch_cases();
+    check_counters("runs touching several clusters");
     label_census("directed");
     check_counters("directed end");
   endtask
@@ -802,6 +894,8 @@
     check_counters("framing");
     clear_status();
 
+    stopped_core_overflow();
+
     // a pixel clock far above the core's rate overflows the FIFO; a core soft reset recovers
     send_frame('0);
     wait_beats();
@@ -834,6 +928,93 @@
     send_empty(2);
     run_out();
     check_counters("framing end");
+  endtask
+
+  // A frame arrives while core_clk is held low, so the FIFO takes only the words it has room for
+  // and drops the rest. Once the clock runs again, exactly those words must come out in order.
+  // The write side sees the drained FIFO two pix_clk edges late, so the pending word and the first
+  // zero beat after the frame are dropped as well.
+  task automatic frame_into_held_core(frame_t f, int room);
+    wait_beats();
+    #(30.0 * core_period);
+    @(negedge core_clk);
+    core_clock_held = 1;
+    fifo_room = room;
+    send_frame(f);
+    wait_beats();
+    #(5.0 * pixel_period);
+    port_free_until = $realtime + 4.0 * core_period;
+    core_clock_held = 0;
+    fifo_room = -1;
+    overflow_flagged = 1;
+    #(30.0 * core_period);
+    for (int i = 0; i < 3; i++)
+      push_beat(1'b0, 22'h0);
+  endtask
+
+  // A pixel link reset that ends while pix_clk is stopped, so that the two beats that follow
+  // release the pixel domain and the FIFO starts again from word 0.
+  task automatic link_reset_stopped();
+    int on_tag;
+    int off_tag;
+    real on_time;
+    logic [15:0] answer;
+    wait_beats();
+    on_tag = ring_submit(1'b1, CONTROL, control_value | PIXEL_LINK_RESET);
+    off_tag = ring_submit(1'b1, CONTROL, control_value);
+    ring_wait_latched(on_tag, on_time);
+    model.reset_link();
+    overflow_flagged = 0;
+    #(100.0);
+    free_run_until = 1.0e18;
+    #(1000.0);
+    free_run_until = $realtime;
+    ring_wait(on_tag, answer);
+    if (answer !== (control_value | PIXEL_LINK_RESET))
+      report_error($sformatf("pixel link reset write answers %04h", answer));
+    ring_wait(off_tag, answer);
+    if (answer !== control_value)
+      report_error($sformatf("pixel link release write answers %04h", answer));
+    push_beat(1'b0, 22'h0);
+    push_beat(1'b0, 22'h0);
+  endtask
+
+  // The first fill after a link reset holds the first eight beats of the frame. In the second, a
+  // full frame goes ahead, so its last beat is pending at the pixel pads and goes to word 19 of the
+  // FIFO, and the last word that fits goes to word 26, which wraps round to the storage word just
+  // before it.
+  task automatic stopped_core_overflow();
+    logic [15:0] answer;
+
+    // a track at columns 3 to 7 that only the eighth word completes, continued in dropped words
+    run_out();
+    mark_triggers();
+    link_reset_stopped();
+    frame_into_held_core(line('0, 9, 3, 18), 8);
+    run_out();
+
+    // a track at column 19 ahead of the fill, and one at columns 2 to 6 in it
+    link_reset_stopped();
+    send_frame(set_run('0, 19, 12, 16));
+    frame_into_held_core(line('0, 14, 2, 18), 7);
+    send_empty(2);
+    wait_beats();
+    expect_model_triggers(3, "core clock held while the FIFO fills");
+    run_out();
+    check_counters("core clock held");
+
+    // STATUS bit 3 stays set when written with one until a pixel link reset, and clears after it
+    write_register(STATUS, 16'h0008, answer);
+    if (answer[3] !== 1'b1)
+      report_error($sformatf("writing one to STATUS bit 3 before a pixel link reset answers %04h", answer));
+    pixel_free_running = 1;
+    soft_reset(0, 1);
+    start_after_reset('0);
+    run_out();
+    write_register(STATUS, 16'h0008, answer);
+    if (answer[3] !== 1'b0)
+      report_error($sformatf("writing one to STATUS bit 3 after a pixel link reset answers %04h", answer));
+    check_counters("pixel link reset after the FIFO overflow");
   endtask
 
   task automatic run_reuse();
@@ -1311,6 +1492,7 @@
     ring_wait_latched(on_tag, on_time);
     model.in_reset = 1;
     model.reset_link();
+    overflow_flagged = 0;
     ring_wait_latched(off_tag, off_time);
     reset_allowance = off_time + 3.0 * core_period + 2.0 * pixel_period;
     beat_queue.delete();

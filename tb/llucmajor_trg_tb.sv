@@ -105,13 +105,17 @@ module llucmajor_trg_tb;
   endfunction
 
   // The two phases of core_clk are rounded to whole picoseconds apart, so that their sum is the
-  // period itself and not a rounded half period twice.
+  // period itself and not a rounded half period twice. A held clock stays low on its own grid.
+  bit core_clock_held = 0;
+
   initial begin
     real high;
     void'($value$plusargs("period_ns=%f", core_period));
     high = $floor(core_period * 500.0) / 1000.0;
     forever begin
-      #(core_period - high) core_clk = 1'b1;
+      #(core_period - high);
+      if (!core_clock_held)
+        core_clk = 1'b1;
       #(high) core_clk = 1'b0;
     end
   end
@@ -128,9 +132,15 @@ module llucmajor_trg_tb;
     return pixel_phase + $ceil((t - pixel_phase) / pixel_period - 1.0e-6) * pixel_period;
   endfunction
 
+  // While the core clock is held, only the beats that still find room in the FIFO reach the model.
+  int fifo_room = -1;
+
   function automatic void take_beat(logic [22:0] beat, real now);
     beats_sampled++;
-    model.beat(beat[22], beat[21:0], now);
+    if (fifo_room != 0)
+      model.beat(beat[22], beat[21:0], now);
+    if (fifo_room > 0)
+      fifo_room--;
     ->beat_event;
   endfunction
 
@@ -370,7 +380,9 @@ module llucmajor_trg_tb;
   int records_loose = 0;
   int records_not_zero = 0;
   int trigger_pulses = 0;
-  real port_free_until = -1.0;
+  // Nothing at the record port is judged before the first reset, since gate-level runs
+  // start from random register contents.
+  real port_free_until = 1.0e18;
   bit port_held = 0;
   real change_times [$];
   real worst_latency = 0.0;

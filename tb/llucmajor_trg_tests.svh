@@ -11,6 +11,7 @@ class bench_runs;
   bit pulses_comparable = 1;
   int last_counter [int];
   real reset_allowance = 0.0;
+  bit overflow_flagged = 0;
 
   // frames
   function automatic frame_t set_run(frame_t f, int c, int lo, int hi);
@@ -88,6 +89,7 @@ class bench_runs;
     pulses_at_reset = trigger_pulses;
     received_at_reset = records_received;
     pulses_comparable = control_value[0];
+    overflow_flagged = 0;
     foreach (status_base[i])
       status_base[i] = 0;
     root_seen.delete();
@@ -143,8 +145,10 @@ class bench_runs;
     ring_wait_latched(on_tag, on_time);
     free_run_until = 1.0e18;
     model.in_reset = 1;
-    if (link)
+    if (link) begin
       model.reset_link();
+      overflow_flagged = 0;
+    end
     if (core) begin
       port_free_until = on_time + 100.0;
       #(100.0 - ($realtime - on_time));
@@ -268,6 +272,7 @@ class bench_runs;
     expected[0] = dropped > status_base[0];
     expected[1] = exhausted > status_base[1] || status[1] && last_counter[9] == 0;
     expected[2] = records_dropped > status_base[2];
+    expected[3] = overflow_flagged;
     expected[4] = columns > status_base[4];
     expected[5] = equivalences > status_base[5];
     if (status !== expected)
