@@ -109,3 +109,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["pix_data[0]", "pix_data[1]", "pix_data[2]", "pix_data[3]", "pix_data[4]", "pix_data[5]", "pix_data[6]", "pix_data[7]"]
 stage = "layout"
 reason = "the flip-flops are swapped for scan flip-flops after the floorplan and the eight chains are stitched after the first placement"
+
+# scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the scan stitching puts where a chain passes from one clock tree to another, open while the earlier tree's clock is low, so the later flip-flop takes the bit half a cycle late and shifting holds under skew"
