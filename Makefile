@@ -15,11 +15,18 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) -j 12 --only lock,design,bench,mutants --out build/signoff/function
 
 # Constraints against the limits on the placed design
 early: $(FLOW_WORK)/global_place/check.log
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_WORK)/global_place/$(FLOW_TOP).def --out build/signoff/early
+
+# Whole sign-off from the final layout, then the project's own checks; every miss not
+# listed in signoff/pending fails
+signoff: gds views
+	signoff run $(SIGNOFF_CONFIG) -j 12 --out build/signoff/llucmajor_trg; verdict=$$?; \
+	$(MAKE) --no-print-directory -k own-checks; own=$$?; \
+	test $$verdict -eq 0 -a $$own -eq 0
 
 # What CI runs on every landing; each step is run and counted, and any failure fails
 CI_STEPS = tools-check function global-place equivalence place early floorplan-check
