@@ -44,17 +44,17 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-source /opt/signoff/sdc.tcl
 
 # pixel port
+# The ports are pads, so every budget counts from the clock's edge at its own pad.
 set pixel_inputs [get_ports {pix_data[*] pix_frame}]
-set pixel_clock [at_mean_arrival pix_clk]
+set pixel_clock {-clock pix_clk}
 set_input_delay {*}$pixel_clock -max 4.0 $pixel_inputs
 set_input_delay {*}$pixel_clock -min 1.0 $pixel_inputs
 
 # register ring port
 set ring_inputs [get_ports {ring_din ring_latch}]
-set ring_clock [at_mean_arrival ring_clk]
+set ring_clock {-clock ring_clk}
 set_input_delay {*}$ring_clock -max 45.0 $ring_inputs
 set_input_delay {*}$ring_clock -min 0.0 $ring_inputs
 set_output_delay {*}$ring_clock -max 50.0 [get_ports ring_dout]
@@ -110,14 +110,10 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_max_delay 7.407 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
-# scan inputs
-# pix_data[7:0] also feed the scan inputs of the chain heads, and the timer checks a scan
-# input even with scan_en held at 0. The scan flip-flops' select is that constant here, so
-# no scan input is ever sampled in this mode; the shift mode times these paths at 40 ns.
-set_false_path -setup -from [get_ports {pix_data[*]}] -to [get_pins */SCD]
-
 # scan lockup latches
-# The lockup latches join the pixel tree's chain to the ring tree's and feed only scan
-# inputs, which are not selected in this mode. Nothing here relates pix_clk and ring_clk,
-# so they would be checked at the clocks' closest edges; the shift mode times them.
-set_false_path -setup -from [get_cells scan_lockup_*]
+# Chains run from the core tree through the pixel tree into the ring tree, and the lockup
+# latch that joins the last two is clocked from pix_clk and feeds a ring flip-flop's scan
+# input. That is the only path from pix_clk to ring_clk. It is bounded like the other
+# crossings, and hold between unrelated clocks has no meaning.
+set_max_delay 7.407 -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks ring_clk]

@@ -29,13 +29,12 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-source /opt/signoff/sdc.tcl
 
 # tester ports
 # The reset synchronizers pass rst_n straight to the registers in test mode,
 # so the tester drives it like any other input. rec_clk is compared like any
 # other output, because its divider register sits on a scan chain.
-set test_clock [at_mean_arrival core_clk]
+set test_clock {-clock core_clk}
 set test_inputs [get_ports {pix_data[*] pix_frame ring_din ring_latch scan_en rst_n}]
 set test_outputs [get_ports {rec_clk rec_data[*] rec_valid rec_trigger ring_dout}]
 set_input_delay {*}$test_clock -max 10.0 $test_inputs

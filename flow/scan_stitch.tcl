@@ -87,6 +87,23 @@ foreach size_root [lsort -integer -decreasing -index 0 $sizes] {
   }
 }
 
+# Chain heads
+# Each chain starts on a flip-flop of the pixel tree, so that the path from its pix_data pad
+# is timed against pix_clk like the pixel port itself, and not as a crossing into the core.
+set heads {}
+foreach inst $order {
+  if {[llength $heads] < $chain_count && [string match "*u_pix_clock_mux*" [dict get $tree_of $inst]]} {
+    lappend heads $inst
+  }
+}
+if {[llength $heads] != $chain_count} {
+  error "the pixel tree has fewer than $chain_count flip-flops"
+}
+foreach inst $heads {
+  set at [lsearch -exact $order $inst]
+  set order [lreplace $order $at $at]
+}
+
 # Eight runs of nearly equal length; no run ends on a synchronizer's first stage.
 set total [llength $order]
 set cuts {0}
@@ -115,7 +132,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
   set previous_net $head
   set previous_inst ""
-  foreach inst [lrange $order [lindex $cuts $chain] [expr {[lindex $cuts [expr {$chain + 1}]] - 1}]] {
+  set members [concat [list [lindex $heads $chain]] \
+    [lrange $order [lindex $cuts $chain] [expr {[lindex $cuts [expr {$chain + 1}]] - 1}]]]
+  foreach inst $members {
     if {$previous_inst ne "" && [dict get $tree_of $previous_inst] ne [dict get $tree_of $inst]} {
       set name "scan_lockup_$lockup_count"
       set latch [odb::dbInst_create $block $lockup_master $name]
@@ -177,4 +196,5 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # Supplies of the lockup latches and their tie cells
 global_connect
 
+set total [expr {$total + $chain_count}]
 puts "Scan: $total flip-flops in $chain_count chains of [expr {$total / $chain_count}] to [expr {($total + $chain_count - 1) / $chain_count}], [dict size $trees] clock trees, $lockup_count lockup latches"
