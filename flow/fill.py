@@ -19,22 +19,25 @@ def layer(number, datatype=0):
 
 
 # The SRAMs and bond pads are kept out of all fill, and the I/O cells out of the fill of the
-# device layers and top metals, so the shapes of cells that are kept out are not read. Where
-# the standard-cell rows are kept out whole as well, the cells are not read either.
+# device layers and top metals. The shapes of a layer are read from every cell that the fill
+# of that layer may come near, down to the last level of the I/O cells.
 KEPT_OUT_CELLS = ("RM_IHPSG13*", "bondpad*")
 PAD_CELLS = ("sg13g2_IOPad*", "sg13g2_Corner*", "sg13g2_Filler*")
 
 
-def shapes_of(layers, with_cells, with_pads):
+def matches(name, patterns):
+    return any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)
+
+
+def shapes_of(layers, skipped_cells):
     region = db.Region()
     for number, datatype in layers:
-        shapes = top.begin_shapes_rec(layer(number, datatype))
-        skipped = KEPT_OUT_CELLS + (() if with_pads else PAD_CELLS) + (() if with_cells else ("sg13g2_*",))
-        for pattern in skipped:
-            shapes.unselect_cells(pattern)
-        if not with_cells and with_pads:
-            for pattern in PAD_CELLS:
-                shapes.select_cells(pattern)
+        index = layer(number, datatype)
+        shapes = top.begin_shapes_rec(index)
+        unread = set(skipped_cells)
+        unread.update(cell for cell in placed_cells if layout.cell(cell).bbox(index).empty())
+        if unread:
+            shapes.unselect_cells(sorted(unread))
         region += db.Region(shapes)
     return region.merged()
 
@@ -53,39 +56,55 @@ for index in seal.layer_indexes():
 
 # Fill area
 # Fill stays inside the seal ring and off the bond pads and SRAMs, whose layouts are the
-# kit's own, but Metal5 and the top metals fill over the SRAMs, which end at Metal4. Metal1 to Metal5 fill the gaps in the I/O cells too, which Metal2 needs to reach
-# its global density, while the device layers and top metals stay off them. Activ, GatPoly and
-# Metal1 also stay off the standard-cell rows, which leave them no room at the wells' and
-# rails' spacing.
+# kit's own, but Metal5 and the top metals fill over the SRAMs, which end at Metal4. Metal1 to
+# Metal5 fill the gaps in the I/O cells too, which Metal2 needs to reach its global density,
+# while the device layers and top metals stay off them. Activ, GatPoly and Metal1 also stay off
+# the standard-cell rows, which leave them no room at the wells' and rails' spacing. A cell
+# that is kept out whole is kept out by its box, grown by the layer's spacing to fill and at
+# least 2 um, since its shapes reach its edge.
 die = top.bbox()
 inner = db.Region(die.enlarged(-um(float(os.environ["FILL_EDGE"]))))
-kept_out = db.Region()
-sram_tops = db.Region()
+sram_cells = set()
+bond_cells = set()
+pad_cells = set()
+row_cells = set()
+placed_cells = set()
+srams = db.Region()
+bonds = db.Region()
 pads = db.Region()
 rows = db.Region()
 for instance in top.each_inst():
-    name = instance.cell.name
+    cell = instance.cell_index
+    name = layout.cell(cell).name
+    placed_cells.add(cell)
     box = instance.bbox()
-    if any(fnmatch.fnmatchcase(name, pattern) for pattern in KEPT_OUT_CELLS):
-        kept_out.insert(box.enlarged(um(2.0)))
-        if name.startswith("RM_IHPSG13"):
-            sram_tops.insert(box.enlarged(um(2.0)))
-    elif any(fnmatch.fnmatchcase(name, pattern) for pattern in PAD_CELLS):
+    if name.startswith("RM_IHPSG13"):
+        sram_cells.add(cell)
+        srams.insert(box)
+    elif matches(name, KEPT_OUT_CELLS):
+        bond_cells.add(cell)
+        bonds.insert(box)
+    elif matches(name, PAD_CELLS):
+        pad_cells.add(cell)
         pads.insert(box)
     elif name.startswith("sg13g2_"):
+        row_cells.add(cell)
         rows.insert(box)
-kept_out.merge()
+srams.merge()
+bonds.merge()
 pads.merge()
 rows.merge()
 
 # Each layer: drawn layers with their spacing to fill, tile size, spacing between tiles, and
 # the spacing to the standard-cell rows where these are kept out whole. The figures follow
-# the kit's fill rules (AFil, MFil and TMnFil) with some room. The cells carry no Metal3 and
-# above. Metal2 to Metal5 get a second pass of small tiles and a third of narrow strips along
-# the routing direction in the gaps that the first leaves, which the core's 800 um windows
-# need to reach 25%.
+# the kit's fill rules (AFil, GFil, MFil and TMnFil) with some room. Activ tiles keep 1.5 um
+# from the device layers of the seal ring, since the GatPoly strips that cross them reach
+# 0.18 um beyond them and must keep 1.1 um. Metal2 to Metal5 get a second pass of small tiles,
+# then narrow strips along the routing direction, long and then short, in the gaps that the
+# first leaves, which the core's 800 um windows need to reach 25%.
 plans = [
-    ("Activ", 1, [((1, 23), 0.0)], (3.4, 3.4), 1.6, 1.5),
+    ("Activ", 1, [((1, 0), 1.5), ((5, 0), 1.5), ((6, 0), 1.5), ((7, 21), 1.5), ((14, 0), 1.5), ((26, 0), 1.5),
+                  ((28, 0), 1.5), ((31, 0), 1.5), ((32, 0), 1.5), ((1, 23), 0.0), ((5, 23), 0.0)], (3.4, 3.4), 1.6, 1.5),
     ("Metal1", 8, [((8, 0), 0.6), ((8, 2), 0.6), ((8, 23), 0.0)], (2.0, 2.5), 0.6, 0.6),
     ("Metal2", 10, [((10, 0), 0.6), ((10, 2), 0.6), ((10, 23), 0.0)], (2.5, 2.0), 0.6, None),
     ("Metal3", 30, [((30, 0), 0.6), ((30, 2), 0.6), ((30, 23), 0.0)], (2.0, 2.5), 0.6, None),
@@ -99,6 +118,10 @@ plans = [
     ("Metal3", 30, [((30, 0), 0.45), ((30, 2), 0.45), ((30, 22), 0.45), ((30, 23), 0.0)], (4.0, 1.0), 0.45, None),
     ("Metal4", 50, [((50, 0), 0.45), ((50, 2), 0.45), ((50, 22), 0.45), ((50, 23), 0.0)], (1.0, 4.0), 0.45, None),
     ("Metal5", 67, [((67, 0), 0.45), ((67, 2), 0.45), ((67, 22), 0.45), ((67, 23), 0.0)], (4.0, 1.0), 0.45, None),
+    ("Metal2", 10, [((10, 0), 0.45), ((10, 2), 0.45), ((10, 22), 0.45), ((10, 23), 0.0)], (1.0, 2.0), 0.45, None),
+    ("Metal3", 30, [((30, 0), 0.45), ((30, 2), 0.45), ((30, 22), 0.45), ((30, 23), 0.0)], (2.0, 1.0), 0.45, None),
+    ("Metal4", 50, [((50, 0), 0.45), ((50, 2), 0.45), ((50, 22), 0.45), ((50, 23), 0.0)], (1.0, 2.0), 0.45, None),
+    ("Metal5", 67, [((67, 0), 0.45), ((67, 2), 0.45), ((67, 22), 0.45), ((67, 23), 0.0)], (2.0, 1.0), 0.45, None),
     ("TopMetal1", 126, [((126, 0), 3.0), ((126, 2), 3.0), ((126, 23), 0.0)], (10.0, 5.0), 3.0, None),
     ("TopMetal2", 134, [((134, 0), 3.0), ((134, 2), 3.0), ((134, 23), 0.0)], (5.0, 10.0), 3.0, None),
 ]
@@ -106,14 +129,20 @@ plans = [
 # Fill tiles are laid in a scratch cell and copied flat into the top cell.
 die_area = die.area() * dbu * dbu
 for name, number, keepouts, (width, height), space, row_space in plans:
-    in_pads = number in (8, 10, 30, 50, 67)
-    free = inner - (kept_out - sram_tops if number in (67, 126, 134) else kept_out)
-    if not in_pads:
-        free -= pads.sized(um(2.0))
+    margin = um(max(2.0, keepouts[0][1]))
+    free = inner - bonds.sized(margin)
+    skipped = set(bond_cells)
+    if number not in (67, 126, 134):
+        free -= srams.sized(margin)
+        skipped |= sram_cells
+    if number not in (8, 10, 30, 50, 67):
+        free -= pads.sized(margin)
+        skipped |= pad_cells
     if row_space is not None:
         free -= rows.sized(um(row_space))
+        skipped |= row_cells
     for (keep_number, keep_datatype), distance in keepouts:
-        keep = shapes_of([(keep_number, keep_datatype)], row_space is None and number == 10, in_pads)
+        keep = shapes_of([(keep_number, keep_datatype)], skipped)
         if distance > 0:
             keep = keep.sized(um(distance))
         free -= keep
