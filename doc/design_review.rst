@@ -91,7 +91,8 @@ First round
      - high
      - In test mode the synchronizer wrapper passes rst_n through and the soft
        resets are forced off.
-     - scan-shift simulation on the final netlist (next milestone)
+     - scan-shift simulation through all eight chains on the final netlist
+       (``make own-checks``, run 008)
    * - R10
      - The 22-cycle budget left out hops and the pad; a four-level chain took
        23 to 26 cycles.
@@ -112,18 +113,19 @@ First round
      - medium
      - 10 pF stays in the constraints; the pads' outside pins are listed as
        macro pins held to their tables.
-     - sign-off electrical check (next milestone)
+     - sign-off electrical check at every corner (run 008)
    * - R13
      - The SRAMs' internal clock delay was taken as zero.
      - high
      - Internal delay per corner is the middle of the address setup and hold
        window; the tree clocks SRAM pins early.
-     - clock-arrival table (next milestone)
+     - clock-arrival table at each corner (run 008)
    * - R14
      - The power estimate was below what the SRAMs alone draw.
      - medium
-     - Power derived per SRAM from Liberty energies, about 65 mW typical.
-     - sign-off power and IR drop (next milestone)
+     - Power derived per SRAM from Liberty energies, an estimate until the
+       sign-off power run.
+     - sign-off power and IR drop on the workload (run 008)
 
 Second round
 ------------
@@ -168,7 +170,7 @@ Second round
      - high
      - The clock muxes follow test_mode alone, and the shift mode is timed
        with scan_en free, which covers capture too.
-     - timing of the ``shift`` mode at both corners (next milestone)
+     - timing of the ``shift`` mode at every corner (run 008)
    * - S5
      - A two-hop join took 23 cycles and longer chains more.
      - high
@@ -271,13 +273,13 @@ cases marked M.
      - medium
      - The divider and the record-port registers share one clock leaf, and
        the constraints check hold against ``rec_clk`` at the pad.
-     - sign-off timing (next milestone)
+     - sign-off timing of the record port at every corner (run 008)
    * - T10
      - The power estimate was below the sum of its own parts.
      - low
      - Restated as about 90 mW typical, an estimate until the sign-off power
        run.
-     - sign-off power (next milestone)
+     - sign-off power (run 008)
    * - T11 (M)
      - Markers on every beat make 12 frames shorter than the queue lag, so a
        root could expire with its operations in flight.

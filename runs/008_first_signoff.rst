@@ -3,7 +3,7 @@ Run 008: first whole sign-off runs
 
 Two whole runs of the sign-off command were made on the routed, filled chip.
 The first read the layout of ``make gds`` at commit 2797ee6; the second read a
-layout rebuilt after the fixes below (``make gds views`` at commit 5913569,
+layout rebuilt after the fixes below (``make gds views`` with the files of commit ea41fe5,
 judged with ``-D layout=build/flow3``). Both ran with ``-j 12`` and without the
 kit's extra DRC rules.
 
@@ -65,7 +65,28 @@ nearer the frame store. The gate-level failure is the ring run's test-mode
 phase only, on both netlists, and was not diagnosed. The decks' results of
 this run are in the table below.
 
-DECKS_RESULTS
+The decks found nothing in the cells, the routing or the seal ring. Every
+DRC marker and every LVS fault came from the metal fill:
+
+.. code-block:: text
+
+   FAIL  drc   3 of 10   M1Fil.c 6686, TM1Fil.c 184, M3Fil.c 13, AFil.c1 2,
+                         GFil.d 2, M2Fil.h 6 windows, M3Fil.h 1 window
+   FAIL  lvs  18 of 25   sg13g2_IOPad*: "a wire touches its inner Metal1",
+                         16,022 faults over seven pad kinds
+   PASS  power ir        power_mw=71.787, drop 0.27% VDD and 0.22% VSS
+
+The fill script skipped every cell named ``sg13g2_*`` when it read drawn
+metal, and the I/O cells' subcells carry such names, so their metal was never
+seen and fill was placed against it. It now reads every cell through all its
+levels, grows the keep-outs of the top metals to 3 um and keeps Activ fill off
+the seal ring. The new fill passed an own spacing check of the fill layers in
+the reported places and the kit's density deck, except the six Metal2 windows
+over the logic between the SRAM pairs (20.6 to 24.0%), where the gaps beside
+the pins are narrower than a tile. It has not been judged by the sign-off yet.
+
+The workload's power on the final netlist is 71.8 mW at the typical corner,
+against the specification's estimate of about 90 mW.
 
 Clock arrival
 -------------
@@ -105,7 +126,8 @@ SRAM Liberty) added to its pin:
 
 The other own checks passed on the same layout: hold buffers 973 cells,
 9,318.8 um2, 0.71% of standard-cell area against 8%; current density of every
-supply layer and via within the technology LEF's limits (worst TopMetal1 0.40
-against 15 mA/um, Metal1 to Metal5 0.10 against 2 mA/um); scan shift through
+supply layer and via within the technology LEF's limits (worst a Metal1 rail
+at 0.27 against 1.0 mA/um, Metal2 to Metal5 at most 0.10 against 2.0 mA/um,
+TopMetal1 0.40 against 15 mA/um); scan shift through
 all eight chains of 1,122 and 1,123 flip-flops with no wrong bit. The kit gives
 no current limit for its supply pads, so only their metal was judged.

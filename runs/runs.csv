@@ -17,3 +17,5 @@ run,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 006,global route,04debc9+flow,0.62,0.0,,4162,,,tracks over the adjusted capacity on 3407 edges; every edge keeps free tracks
 006,detailed route,04debc9+flow,0.28,0.0,0.117,,0,2008847,one round of repair on extracted wires; sign-off slow setup -2.317 (scan inputs) and -0.160 on core paths; typ -0.086; utilization 58%
 007,GDS,04debc9+flow,,,,,,,seal ring and fill; kit density deck: all chip densities pass (GatPoly 15.2%); M2Fil.h 6 windows under 25% (lowest 19.7%)
+008,sign-off (whole),2797ee6,-0.160,-3.5,0.117,,,,first whole run: netlist checks stopped on a cell and net of one name; port budgets counted from the mean arrival; scan heads in the core
+008,sign-off (whole),ea41fe5,-0.190,-0.96,-0.015,0,6894,1316200,second whole run: setup miss on the frame-store read into the root look-up; DRC and LVS faults from the fill only; RTL frozen at 04debc9
