@@ -8,8 +8,9 @@ cells = 62000
 [limits]
 ir_drop_pct = 3.0
 
+# Signal wiring stays on Metal1 to Metal5 (goals below). The chip's ports are the bond
+# pads, which the kit draws on TopMetal2, so no signal bar is set on the layer of ports.
 [routing]
-top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
 
 [decks]
@@ -95,3 +96,19 @@ min = 27
 [[goal]]
 figure = "bench_trigger_cycles"
 max = 22
+
+# no signal wire on the top metals
+[[goal]]
+figure = "wire_length_TopMetal1_um"
+max = 0
+
+[[goal]]
+figure = "wire_length_TopMetal2_um"
+max = 0
+
+# outline at RTL freeze: square core at 53% utilization of the frozen cell and SRAM area,
+# inside the pad ring
+[[goal]]
+figure = "die_area_um2"
+min = 6600000
+max = 6760000
