@@ -10,12 +10,12 @@ include flow/flow.mk
 include models/model.mk
 include signoff/own.mk
 
-# Testbench, design checks and mutants under the sign-off command
+# Testbench, design checks, coverage and mutants under the sign-off command
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
 function:
-	signoff run $(SIGNOFF_CONFIG) -j 12 --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) -j 12 --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Constraints against the limits on the placed design
 early: $(FLOW_WORK)/global_place/check.log

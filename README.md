@@ -47,7 +47,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks, the flow
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, the flow
 through global and detailed placement with its checks, the equivalence of the
 placed netlist with the RTL, the sign-off command's early check on the placed
 DEF, and the floorplan and scan check, and prints a count of the steps. Other
