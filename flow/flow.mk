@@ -165,6 +165,7 @@ $(FLOW_VIEWS)/$(FLOW_TOP)_typ.lib: $(FLOW_GDS) flow/views.tcl
 layout-picture: $(FLOW_FINAL)/$(FLOW_TOP).png
 
 $(FLOW_FINAL)/$(FLOW_TOP).png: $(FLOW_GDS) flow/layout_picture.py
+	rm -f $@
 	PICTURE_GDS=$< PICTURE_DEF=$(FLOW_RESULTS)/6_final.def PICTURE_PNG=$(abspath $@) PICTURE_SIZE=600 \
 	  klayout -zz -r flow/layout_picture.py
 	test -s $@
