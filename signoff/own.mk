@@ -25,20 +25,32 @@ OWN_SLOW_LIBS = $(OWN_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 OWN_FAST_LIBS = $(OWN_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(OWN_KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib $(SRAM_FAST_LIBS)
 
-.PHONY: own-checks clock-arrival hold-buffers current-density scan-shift
+.PHONY: own-checks clock-arrival hold-buffers current-density scan-shift views-check
 
-own-checks: clock-arrival hold-buffers current-density scan-shift
+own-checks: clock-arrival hold-buffers current-density scan-shift views-check
 
-# Clock arrival at every SRAM pin and flop group, one corner a session
-clock-arrival: $(OWN_DEF) $(OWN_SPEF_SLOW) $(OWN_SPEF_FAST) $(OWN_SDC_FUNC)
+# Clock arrival at every SRAM pin and flop group, one corner a session, merged into a document
+# The measurement exits with an error only when it cannot measure; figures over a limit are
+# written to the document first and then fail the target.
+OWN_SKEW_LIMIT ?= 0.6
+OWN_INSERTION_LIMIT ?= 3.5
+OWN_ARRIVAL_DOC ?= doc/clock_arrival.rst
+OWN_ARRIVAL_CORNERS = slow_1p08V_125C fast_1p32V_m40C
+
+clock-arrival: $(OWN_DEF) $(OWN_SPEF_SLOW) $(OWN_SPEF_FAST) $(OWN_SDC_FUNC) scripts/clock_arrival.tcl scripts/arrival_table.py
 	mkdir -p $(OWN_OUT)
 	$(call clock_arrival,slow_1p08V_125C,$(OWN_SLOW_LIBS),$(OWN_SPEF_SLOW))
 	$(call clock_arrival,fast_1p32V_m40C,$(OWN_FAST_LIBS),$(OWN_SPEF_FAST))
+	python3 scripts/arrival_table.py --output $(OWN_ARRIVAL_DOC) \
+	  $(foreach corner,$(OWN_ARRIVAL_CORNERS),$(OWN_OUT)/clock_arrival_$(corner).data)
 
 # Clock arrival at corner $(1), with Liberty files $(2) and parasitics $(3)
 define clock_arrival
+rm -f $(OWN_OUT)/clock_arrival_$(1).data
 ARRIVAL_LEFS='$(OWN_LEFS)' ARRIVAL_LIBS='$(2)' ARRIVAL_DEF=$(OWN_DEF) ARRIVAL_SPEF=$(3) ARRIVAL_SDC=$(OWN_SDC_FUNC) \
-ARRIVAL_CORNER=$(1) ARRIVAL_MODE=func $(call own_layout_check,scripts/clock_arrival.tcl,$(OWN_OUT)/clock_arrival_$(1).log)
+ARRIVAL_CORNER=$(1) ARRIVAL_MODE=func ARRIVAL_SKEW_LIMIT=$(OWN_SKEW_LIMIT) ARRIVAL_INSERTION_LIMIT=$(OWN_INSERTION_LIMIT) \
+ARRIVAL_DATA=$(OWN_OUT)/clock_arrival_$(1).data \
+$(call own_layout_check,scripts/clock_arrival.tcl,$(OWN_OUT)/clock_arrival_$(1).log)
 sed -n '/^Clock arrival/,$$p' $(OWN_OUT)/clock_arrival_$(1).log | tee $(OWN_OUT)/clock_arrival_$(1).txt
 endef
 
@@ -68,3 +80,37 @@ scan-shift: $(OWN_NETLIST)
 	grep '^chain' $(OWN_SCAN)/trace.log
 	$(call own_scan_simulation,$(OWN_SCAN_FILES),$(OWN_SCAN),$(OWN_SCAN)/simulation.log)
 	grep -E '^chain|^SCAN' $(OWN_SCAN)/simulation.log
+
+# Hand-off timing models against the flat layout, one corner a session
+# The views were made from the platform's copies of the cell libraries, so these are read here.
+# The views are not a prerequisite, so that this check never starts the flow; make signoff
+# builds them first, and a missing view fails the check.
+OWN_TOP = llucmajor_trg
+OWN_VIEWS ?= $(or $(FLOW_VIEWS),build/flow/views)
+OWN_VIEWS_TOLERANCE ?= 0.025
+OWN_VIEW_SLOW_LIBS = $(OWN_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(OWN_PLATFORM)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib $(SRAM_SLOW_LIBS)
+OWN_VIEW_FAST_LIBS = $(OWN_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(OWN_PLATFORM)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib $(SRAM_FAST_LIBS)
+OWN_VIEW_TYP_LIBS = $(OWN_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(OWN_PLATFORM)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib $(SRAM_TYP_LIBS)
+
+views-check: scripts/check_views.tcl $(OWN_SDC_FUNC)
+	mkdir -p $(OWN_OUT)/views
+	$(call check_views,slow,$(OWN_VIEW_SLOW_LIBS))
+	$(call check_views,fast,$(OWN_VIEW_FAST_LIBS))
+	$(call check_views,typ,$(OWN_VIEW_TYP_LIBS))
+
+# Flat figures at corner $(1) with Liberty files $(2), then the chip's model against them; the
+# model session reads the corner's cell library only for the board driver of the constraints
+define check_views
+rm -f $(OWN_OUT)/views/flat_$(1).txt
+VIEWS_CORNER=$(1) VIEWS_SESSION=flat VIEWS_LEFS='$(OWN_LEFS)' VIEWS_LIBS='$(2)' VIEWS_SDC=$(OWN_SDC_FUNC) \
+VIEWS_NETLIST=$(OWN_VIEWS)/$(OWN_TOP).v VIEWS_SPEF=$(OWN_VIEWS)/$(OWN_TOP)_$(1).spef VIEWS_OUT=$(OWN_OUT)/views \
+$(call own_layout_check,scripts/check_views.tcl,$(OWN_OUT)/views/flat_$(1).log)
+VIEWS_CORNER=$(1) VIEWS_SESSION=model VIEWS_LEFS='$(OWN_TECH_LEF) $(OWN_VIEWS)/$(OWN_TOP).lef' \
+VIEWS_LIBS='$(firstword $(2)) $(OWN_VIEWS)/$(OWN_TOP)_$(1).lib' VIEWS_SDC=$(OWN_SDC_FUNC) \
+VIEWS_REFERENCE=$(OWN_OUT)/views/flat_$(1).txt VIEWS_TOLERANCE=$(OWN_VIEWS_TOLERANCE) VIEWS_OUT=$(OWN_OUT)/views \
+$(call own_layout_check,scripts/check_views.tcl,$(OWN_OUT)/views/model_$(1).log)
+grep '^VIEWS' $(OWN_OUT)/views/model_$(1).log
+endef
