@@ -219,8 +219,8 @@ cases marked M.
      - Column 0 of a frame waited for frame f-1 words read after column 19,
        pushing the trigger latency past 22 cycles.
      - high
-     - Words are read four columns ahead; columns 16 to 19 read words 0 to 3
-       for the next frame.
+     - Words are read ahead (five columns since the look-up got its own
+       register stage); columns 15 to 19 read words 0 to 4 for the next frame.
      - run ``test=workload`` (``FIGURE trigger_cycles``)
    * - T3 (M)
      - A JOIN's survivor read fell on the edge of the last write to it and

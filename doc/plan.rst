@@ -118,18 +118,37 @@ For each column c of frame f the labeler does the following.
    order (a dropped run's hits are removed, so stored runs and stored labels
    always correspond).
 
-Each column c reads the frame f-1 word of column c+4, so a word is in the
-labeler four columns before it is needed, and its labels are resolved to roots
-through the label table as the word arrives. Columns 16 to 19 read words 0 to 3
-of their own frame for the next one, which were written long before. Reading
-ahead lets the 256-way root look-up and the smallest-root search run in their
-own stage, outside the one-cycle loop on the previous column's labels. A
-column that arrives in cycle t has its entries at the head of the op queue in
-cycle t+3.
+Each column c reads the frame f-1 word of column c+5, so a word is in the
+labeler five columns before it is needed. Columns 15 to 19 read words 0 to 4
+of their own frame for the next one, which were written long before. The read
+data is registered at the SRAM pins and lands two cycles after the read. The
+landed word goes to ring place (c+5) mod 5 of a ring of five words, which
+still holds word c until column c+1 has been accepted, so the word waits in the
+read register until then. In the cycle in which it leaves, its labels are
+resolved to roots through the label table, and the word and its roots are
+registered. The ring takes them in the next cycle. The 256-way root look-up
+thus has a cycle of its own between two registers. With a column in every
+cycle, the word read for column c moves as follows:
+
+=====  ===================================================================
+cycle  word c+5
+=====  ===================================================================
+t      column c is accepted and reads the word
+t+1    the SRAM reads
+t+2    the word is in the read register, and since column c+1 was
+       accepted in t+1 its labels are looked up and registered
+t+3    the ring takes the word and its roots
+t+4    column c+4 arrives and finds it as its word c+1
+=====  ===================================================================
+
+Reading ahead keeps the root look-up and the smallest-root search outside the
+one-cycle loop on the previous column's labels. A column that arrives in cycle
+t has its entries at the head of the op queue in cycle t+3.
 
 The labels that the labeler stores are roots as the label table saw them when
-their word was read, or fresh labels. Links made later leave them stale,
-and every reader resolves them again through the label table.
+their word left the read register, or fresh labels. Links made in that cycle or
+later leave them stale, and every reader resolves them again through the label
+table.
 
 Frame store
 -----------
@@ -146,10 +165,11 @@ labels  bits 8k+7:8k label of run k (0 to 3)    ``fs1``
 
 Port A reads and port B writes. A write and a read of one word never fall on
 one edge, because the labeler writes the current frame's slot and reads the
-previous one. A 12-bit slot-valid vector in flip-flops marks the slots whose 20
-columns were all written in order. The bit of a slot is cleared when column 0
-of a new frame starts writing it, and set when column 19 is written after
-columns 0 to 18. A frame cut short by an early marker therefore leaves its slot
+previous one, apart from words 0 to 4 of the current slot, which were written
+more than ten cycles before. A 12-bit slot-valid vector in flip-flops marks
+the slots whose 20 columns were all written in order. The bit of a slot is
+cleared when column 0 of a new frame starts writing it, and set when column 19
+is written after columns 0 to 18. A frame cut short by an early marker therefore leaves its slot
 invalid, and the next frame links nothing to it. rst_n and the core soft reset
 clear the vector. The SRAM contents are never cleared and never read through an
 invalid slot.
@@ -217,7 +237,13 @@ The parent table keeps, for each label that a link made a CHILD, its survivor
 (bits 7:0) and the frame number of the link (bits 15:8). It is two 256x16
 two-port SRAMs ``pt0`` and ``pt1`` that port B of both writes with the same
 word at each link. Port A of ``pt0`` and of ``pt1`` serve the sweep, which
-reads two words a cycle. A parent word is read only for a label whose state
+reads two words a cycle. The sweep is the only reader of the parent table,
+and it uses only the link frame. Nothing reads the survivor field. In a
+union-find that follows chains of parents it would be the pointer, but here the
+root table in flip-flops answers every look-up with a root, so no chain is ever
+followed. The parent table is given as two 256x16 copies, and the low byte holds
+the survivor instead of a constant so that each word records its link whole.
+No logic depends on it. A parent word is read only for a label whose state
 is CHILD, and a label becomes CHILD only through the link that writes its
 word, so no word from power-up or from a label's earlier life is used.
 
@@ -396,14 +422,14 @@ response is loaded into the shift register at the next latch.
 Clocks
 ------
 
-==========  ========  ===============  =========================================
-clock       period    source           use
-==========  ========  ===============  =========================================
-core_clk    7.407 ns  pad, south-west  core, SRAMs, ``rec_clk`` divider
-pix_clk     10.0 ns   pad, west        pixel capture and FIFO write side
-ring_clk    100 ns    pad, north       register ring shift register
-rec_clk     14.815 ns core / 2         forwarded on the ``rec_clk`` pad
-==========  ========  ===============  =========================================
+==========  =========  ===============  =========================================
+clock       period     source           use
+==========  =========  ===============  =========================================
+core_clk    7.407 ns   pad, south-west  core, SRAMs, ``rec_clk`` divider
+pix_clk     10.0 ns    pad, west        pixel capture and FIFO write side
+ring_clk    100 ns     pad, north       register ring shift register
+rec_clk     14.815 ns  core / 2         forwarded on the ``rec_clk`` pad
+==========  =========  ===============  =========================================
 
 The limits bound each period from above, so the constraints write 7.407 ns and
 the divided clock follows from it. Setup uncertainty is 3% of each period and
