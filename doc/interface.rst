@@ -109,39 +109,39 @@ next request in, so a frame is 33 edges and latch edges are at least 33 edges
 apart. The first response after reset reads as zero. The ring domain leaves
 reset two ``ring_clk`` edges after ``rst_n`` rises; those edges do not shift.
 
-========  ====================  ======  =====  ===============================================
-address   register              access  reset  meaning
-========  ====================  ======  =====  ===============================================
-0x00      CONTROL               rw      0x0003 bit 0 trigger enable, bit 1 record output
-                                               enable, bit 8 core soft reset, bit 9 pixel
-                                               link reset
-0x01      TRACK_MIN_PIXELS      rw      5      track test: least pixel count (10 bits)
-0x02      TRACK_MIN_SPAN        rw      5      track test: least span along the long axis
-                                               (6 bits)
-0x03      STATUS                rw1c    0      sticky flags: bit 0 run dropped for credit,
-                                               bit 1 label map empty, bit 2 record dropped,
-                                               bit 3 pixel FIFO overflow, bit 4 column
-                                               dropped, bit 5 equivalence dropped; bit 1
-                                               is also set while no label is FREE, and
-                                               bit 3 stays set until a core or pixel link
-                                               reset
-0x10      FRAMES                ro      0      frame markers seen
-0x11      RUNS                  ro      0      runs kept by the labeler
-0x12      RUNS_DROPPED          ro      0      runs dropped for op-queue credit
-0x13      LABELS_EXHAUSTED      ro      0      runs dropped for want of a fresh label
-0x14      EQUIVALENCES_DROPPED  ro      0      equivalences beyond four per column
-0x15      TRIGGERS              ro      0      track triggers
-0x16      RECORDS_SENT          ro      0      records queued for the record port
-0x17      RECORDS_DROPPED       ro      0      records dropped on a full output queue
-0x18      COLUMNS_DROPPED       ro      0      beats beyond column 19
-0x19      FREE_LOW_WATER        ro      256    least number of FREE labels seen (the
-                                               eight labels of the prefetch buffer and
-                                               the one being moved into it are not
-                                               free, so it reads 247 once the buffer
-                                               has filled after reset)
-0x1a      ENTRIES               ro      0      op-queue entries retired by the merge unit
-0x7f      ID                    ro      0x7a01 chip identifier
-========  ====================  ======  =====  ===============================================
+========  ====================  ======  ======  ===============================================
+address   register              access  reset   meaning
+========  ====================  ======  ======  ===============================================
+0x00      CONTROL               rw      0x0003  bit 0 trigger enable, bit 1 record output
+                                                enable, bit 8 core soft reset, bit 9 pixel
+                                                link reset
+0x01      TRACK_MIN_PIXELS      rw      5       track test: least pixel count (10 bits)
+0x02      TRACK_MIN_SPAN        rw      5       track test: least span along the long axis
+                                                (6 bits)
+0x03      STATUS                rw1c    0       sticky flags: bit 0 run dropped for credit,
+                                                bit 1 label map empty, bit 2 record dropped,
+                                                bit 3 pixel FIFO overflow, bit 4 column
+                                                dropped, bit 5 equivalence dropped; bit 1
+                                                is also set while no label is FREE, and
+                                                bit 3 stays set until a core or pixel link
+                                                reset
+0x10      FRAMES                ro      0       frame markers seen
+0x11      RUNS                  ro      0       runs kept by the labeler
+0x12      RUNS_DROPPED          ro      0       runs dropped for op-queue credit
+0x13      LABELS_EXHAUSTED      ro      0       runs dropped for want of a fresh label
+0x14      EQUIVALENCES_DROPPED  ro      0       equivalences beyond four per column
+0x15      TRIGGERS              ro      0       track triggers
+0x16      RECORDS_SENT          ro      0       records queued for the record port
+0x17      RECORDS_DROPPED       ro      0       records dropped on a full output queue
+0x18      COLUMNS_DROPPED       ro      0       beats beyond column 19
+0x19      FREE_LOW_WATER        ro      256     least number of FREE labels seen (the
+                                                eight labels of the prefetch buffer and
+                                                the one being moved into it are not
+                                                free, so it reads 247 once the buffer
+                                                has filled after reset)
+0x1a      ENTRIES               ro      0       op-queue entries retired by the merge unit
+0x7f      ID                    ro      0x7a01  chip identifier
+========  ====================  ======  ======  ===============================================
 
 Counters are 16 bits and stop at 0xffff. The core soft reset clears them and
 STATUS, and sets FREE_LOW_WATER to 256; the ring registers CONTROL,
@@ -179,9 +179,9 @@ a ring latch during a transfer                     the request completes in the 
 a record in mid-transfer at a core reset           ``rec_valid`` falls at once and the record is
                                                    lost; the next record after reset starts
                                                    with byte 0
-the first beats after ``rst_n`` or the pixel      dropped up to the first marker; a marker
+the first beats after ``rst_n`` or the pixel       dropped up to the first marker; a marker
 link reset ends                                    sampled 3 or more ``pix_clk`` edges after the
                                                    release is taken
-records of several expired clusters              the order is free: the sweep finds them in
+records of several expired clusters                the order is free: the sweep finds them in
                                                    the order of its position, not of expiry
 =================================================  ==============================================
