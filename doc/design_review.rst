@@ -294,3 +294,58 @@ cases marked M.
      - Every run refreshes ``last``; one output request at a time, and the
        sweep waits for it.
      - message and pipeline models
+
+Review of the frame-store register stage
+----------------------------------------
+
+The register stage after the root look-up (five-word ring, words read five
+columns ahead) was reviewed by a reviewer who read only the requirements, the
+specification and the interface description.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 35 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - U1
+     - The text set a slot valid when column 19 is written, after column 0
+       of the next frame has used it, so every frame boundary would lose its
+       links.
+     - high
+     - Text only: the bit is set when column 19 is accepted, two cycles
+       ahead of the write, as built.
+     - run ``test=workload`` (links across every boundary)
+   * - U2
+     - The word read by column 19, or by the last column of a short frame,
+       waited for a column c+1 that never comes.
+     - medium
+     - Text only: the next accepted column of either frame releases it, as
+       built. A short frame's slot is invalid, so its stale places are
+       masked.
+     - runs ``test=workload`` and ``test=directed`` (short frames)
+   * - U3
+     - A link in the cycle of a look-up leaves both old roots in the ring for
+       up to four columns, so the labeler sends an equivalence between two
+       labels of one cluster, which counts in ENTRIES and in the four kept
+       equivalences.
+     - medium
+     - Stated in the interface description's meeting table; the merge unit
+       links nothing for it. The window was one cycle shorter before.
+     - not covered by a directed test
+   * - U4
+     - After a short frame a read of its slot could meet the write of the
+       same word.
+     - low
+     - None needed: port A reads the previous slot only while its valid bit
+       is set, so a short frame's slot is never read.
+     - SRAM model assertion in every run
+   * - U5
+     - The text said a word arrives five columns before use (it is four) and
+       gave an 11-frame margin for stored children (it is 10).
+     - low
+     - Text corrected.
+     - none needed

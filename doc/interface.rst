@@ -157,6 +157,12 @@ case                                               outcome
 =================================================  ==============================================
 two runs of one column touch one label             both take that label; one record, updated by
                                                    both runs in run order
+a labeler look-up and a link on one root           the labeler can still see both old roots for
+                                                   up to four columns and send an equivalence
+                                                   between them; the merge unit finds one root
+                                                   and links nothing, and the entry counts in
+                                                   ENTRIES and among the four equivalences that
+                                                   the column keeps
 a run and a link in flight name one root           the run is added to the survivor; the look-up
                                                    in the merge unit sees the link
 a fold and a run on one root                       both land in the survivor's record, in

@@ -118,13 +118,14 @@ For each column c of frame f the labeler does the following.
    order (a dropped run's hits are removed, so stored runs and stored labels
    always correspond).
 
-Each column c reads the frame f-1 word of column c+5, so a word is in the
-labeler five columns before it is needed. Columns 15 to 19 read words 0 to 4
+Each column c reads the frame f-1 word of column c+5, which column c+4 first
+needs as its word c+1. Columns 15 to 19 read words 0 to 4
 of their own frame for the next one, which were written long before. The read
 data is registered at the SRAM pins and lands two cycles after the read. The
 landed word goes to ring place (c+5) mod 5 of a ring of five words, which
 still holds word c until column c+1 has been accepted, so the word waits in the
-read register until then. In the cycle in which it leaves, its labels are
+read register until the next column is accepted. After column 19, or after the
+last column of a frame cut short, that is column 0 of the next frame. In the cycle in which it leaves, its labels are
 resolved to roots through the label table, and the word and its roots are
 registered. The ring takes them in the next cycle. The 256-way root look-up
 thus has a cycle of its own between two registers. With a column in every
@@ -169,7 +170,8 @@ previous one, apart from words 0 to 4 of the current slot, which were written
 more than ten cycles before. A 12-bit slot-valid vector in flip-flops marks
 the slots whose 20 columns were all written in order. The bit of a slot is
 cleared when column 0 of a new frame starts writing it, and set when column 19
-is written after columns 0 to 18. A frame cut short by an early marker therefore leaves its slot
+is accepted after columns 0 to 18, two cycles before its word is written (no
+read of that word comes before column 14 of the next frame). A frame cut short by an early marker therefore leaves its slot
 invalid, and the next frame links nothing to it. rst_n and the core soft reset
 clear the vector. The SRAM contents are never cleared and never read through an
 invalid slot.
@@ -277,10 +279,11 @@ in the wrapper returns X in that case.
 
 A freed label can no longer be named. A root expires only when its cluster has
 had no run for 12 frames, so no stored word of the last 12 frames and no queued
-entry names it. A child is stored by the labeler only until its link, because
-the labeler resolves every label to its root before it uses it, and the frame
-store holds 12 frames, so after 12 frames no readable word names it. The
-labeler reads only frame f-1, so this leaves a margin of 11 frames.
+entry names it. A child is stored by the labeler at the latest in the frame
+after its link (a look-up in the cycle of the link still returns the old root),
+because the labeler resolves every label to its root before it uses it, and the
+frame store holds 12 frames, so after 12 frames no readable word names it. The
+labeler reads only frame f-1, so this leaves a margin of 10 frames.
 
 Merge unit
 ----------
