@@ -326,7 +326,7 @@ specification and the interface description.
      - Text only: the next accepted column of either frame releases it, as
        built. A short frame's slot is invalid, so its stale places are
        masked.
-     - runs ``test=workload`` and ``test=directed`` (short frames)
+     - runs ``test=workload`` and ``test=framing`` (a frame cut short)
    * - U3
      - A link in the cycle of a look-up leaves both old roots in the ring for
        up to four columns, so the labeler sends an equivalence between two
