@@ -17,6 +17,7 @@ export ADDITIONAL_SLOW_LIBS = $(SRAM_SLOW_LIBS)
 export ADDITIONAL_FAST_LIBS = $(SRAM_FAST_LIBS)
 export ADDITIONAL_TYP_LIBS = $(SRAM_TYP_LIBS)
 export DONT_USE_CELLS = sg13g2_IOPad*
+export LAYER_PARASITICS_FILE = $(flow_dir)/layer_rc.tcl
 
 # Floorplan
 # The core is sized in PRE_FLOORPLAN_TCL from the cell area with scan flip-flops, so neither
@@ -73,9 +74,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(flow_dir)/cts_repair.tcl
 export LAYOUT_SDC = $(flow_dir)/../constraints/llucmajor_trg_func.sdc
 export SHIFT_SDC = $(flow_dir)/../constraints/llucmajor_trg_shift.sdc
-# Setup read about 0.5 ns worse on the extracted layout than on the estimates that repair
-# works with, so repair keeps 0.4 ns in hand. The SRAMs' input hold needs 0.1 ns.
-export SETUP_SLACK_MARGIN = 0.4
+# With the layer values of LAYER_PARASITICS_FILE, global-route estimates read the hundred
+# worst paths 0.05 to 0.2 ns better than sign-off on average, where their nets go round in
+# detailed routing. The SRAMs' input hold needs 0.1 ns.
+export SETUP_SLACK_MARGIN = 0.2
 export HOLD_SLACK_MARGIN = 0.1
 # Setup repair may otherwise delay clock branches for near misses, which moved a gated
 # branch of the output queue 0.3 ns behind the other flip-flops, past the skew target.
