@@ -1,9 +1,10 @@
 # Repair on extracted wires after detailed routing
 
-# Sign-off extracts with rules about 11% above the flow's nominal ones, which cost the
-# union loop about 0.5 ns at the slow corner, so this repair aims 0.35 ns past zero. Clock
+# This extraction is nominal, while sign-off's slow corner has 1.12 times its capacitance,
+# which reads the hundred worst paths 0.35 to 0.44 ns better here, so this repair aims
+# 0.45 ns past zero. Clock
 # branches stay as built, as in the earlier repairs, and hold keeps the flow's 0.1 ns. One
 # round only: the second round's slew repair stopped the tool with an internal error, whose
 # log lines are kept beside this script.
-repair_routed_timing -rounds 1 -setup_margin 0.35 -hold_margin 0.1 \
+repair_routed_timing -rounds 1 -setup_margin 0.45 -hold_margin 0.1 \
   -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] -repair_args {-skip_last_gasp}
