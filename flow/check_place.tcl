@@ -4,7 +4,7 @@ foreach lib $::env(CHECK_LIBS) {
   read_liberty $lib
 }
 read_db $::env(CHECK_DB)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] layer_rc.tcl]
 file mkdir $::env(CHECK_REPORTS)
 
 set block [ord::get_db_block]
