@@ -25,9 +25,9 @@ OWN_SLOW_LIBS = $(OWN_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 OWN_FAST_LIBS = $(OWN_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(OWN_KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib $(SRAM_FAST_LIBS)
 
-.PHONY: own-checks clock-arrival hold-buffers current-density scan-shift views-check
+.PHONY: own-checks clock-arrival hold-buffers current-density scan-shift views-check ring-netlist
 
-own-checks: clock-arrival hold-buffers current-density scan-shift views-check
+own-checks: clock-arrival hold-buffers current-density scan-shift views-check ring-netlist
 
 # Clock arrival at every SRAM pin and flop group, one corner a session, merged into a document
 # The measurement exits with an error only when it cannot measure; figures over a limit are
@@ -114,3 +114,15 @@ VIEWS_REFERENCE=$(OWN_OUT)/views/flat_$(1).txt VIEWS_TOLERANCE=$(OWN_VIEWS_TOLER
 $(call own_layout_check,scripts/check_views.tcl,$(OWN_OUT)/views/model_$(1).log)
 grep '^VIEWS' $(OWN_OUT)/views/model_$(1).log
 endef
+
+# Ring run of the testbench on the synthesized and the final netlist
+OWN_LAYOUT ?= build/flow
+OWN_SYNTH_NETLIST ?= $(OWN_LAYOUT)/results/ihp-sg13g2/llucmajor_trg/base/1_2_yosys.v
+OWN_RING = $(OWN_OUT)/ring_netlist
+
+ring-netlist: $(OWN_SYNTH_NETLIST) $(OWN_NETLIST) scripts/ring_netlist/ring_netlist.sh scripts/ring_netlist/cell_models.v
+	mkdir -p $(OWN_RING)
+	$(call own_cell_models,$(OWN_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib,$(OWN_RING)/cells.v)
+	scripts/ring_netlist/ring_netlist.sh $(OWN_SYNTH_NETLIST) $(OWN_RING)/cells.v $(OWN_RING)/synth; synth=$$?; \
+	scripts/ring_netlist/ring_netlist.sh $(OWN_NETLIST) $(OWN_RING)/cells.v $(OWN_RING)/final; final=$$?; \
+	test $$synth -eq 0 -a $$final -eq 0
