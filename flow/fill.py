@@ -95,40 +95,49 @@ bonds.merge()
 pads.merge()
 rows.merge()
 
-# Each layer: drawn layers with their spacing to fill, tile size, spacing between tiles, and
-# the spacing to the standard-cell rows where these are kept out whole. The figures follow
-# the kit's fill rules (AFil, GFil, MFil and TMnFil) with some room. Activ tiles keep 1.5 um
-# from the device layers of the seal ring, since the GatPoly strips that cross them reach
-# 0.18 um beyond them and must keep 1.1 um. Metal2 to Metal5 get a second pass of small tiles,
-# then narrow strips along the routing direction, long and then short, in the gaps that the
-# first leaves, which the core's 800 um windows need to reach 25%.
+# Each layer: drawn layers with their spacing to fill, tile size, spacing between tiles, the
+# spacing to the standard-cell rows where these are kept out whole, and whether each gap may
+# take its own grid origin. The figures follow the kit's fill rules (AFil, GFil, MFil and
+# TMnFil) with some room. Activ tiles keep 1.5 um from the device layers of the seal ring,
+# since the GatPoly strips that cross them reach 0.18 um beyond them and must keep 1.1 um.
+# Metal4 and Metal5 get a second pass of small tiles, then narrow strips along the routing
+# direction, long and then short, in the gaps that the first leaves.
+#
+# Metal2 and Metal3 then get strips of the kit's smallest width (1 um), long, short and square,
+# each gap on its own grid origin, so that they go into the free tracks between the routes.
+# The logic between the SRAM pairs has a via or pin stub on these layers every few square
+# microns, and on one grid its 800 um windows kept 20 to 25% against the 25% of MFil.h.
+def later_keepouts(number, distance):
+    return [((number, 0), distance), ((number, 2), distance), ((number, 22), distance), ((number, 23), 0.0)]
+
+
 plans = [
     ("Activ", 1, [((1, 0), 1.5), ((5, 0), 1.5), ((6, 0), 1.5), ((7, 21), 1.5), ((14, 0), 1.5), ((26, 0), 1.5),
-                  ((28, 0), 1.5), ((31, 0), 1.5), ((32, 0), 1.5), ((1, 23), 0.0), ((5, 23), 0.0)], (3.4, 3.4), 1.6, 1.5),
-    ("Metal1", 8, [((8, 0), 0.6), ((8, 2), 0.6), ((8, 23), 0.0)], (2.0, 2.5), 0.6, 0.6),
-    ("Metal2", 10, [((10, 0), 0.6), ((10, 2), 0.6), ((10, 23), 0.0)], (2.5, 2.0), 0.6, None),
-    ("Metal3", 30, [((30, 0), 0.6), ((30, 2), 0.6), ((30, 23), 0.0)], (2.0, 2.5), 0.6, None),
-    ("Metal4", 50, [((50, 0), 0.6), ((50, 2), 0.6), ((50, 23), 0.0)], (2.5, 2.0), 0.6, None),
-    ("Metal5", 67, [((67, 0), 0.6), ((67, 2), 0.6), ((67, 23), 0.0)], (2.0, 2.5), 0.6, None),
-    ("Metal2", 10, [((10, 0), 0.5), ((10, 2), 0.5), ((10, 22), 0.5), ((10, 23), 0.0)], (1.2, 1.2), 0.5, None),
-    ("Metal3", 30, [((30, 0), 0.5), ((30, 2), 0.5), ((30, 22), 0.5), ((30, 23), 0.0)], (1.2, 1.2), 0.5, None),
-    ("Metal4", 50, [((50, 0), 0.5), ((50, 2), 0.5), ((50, 22), 0.5), ((50, 23), 0.0)], (1.2, 1.2), 0.5, None),
-    ("Metal5", 67, [((67, 0), 0.5), ((67, 2), 0.5), ((67, 22), 0.5), ((67, 23), 0.0)], (1.2, 1.2), 0.5, None),
-    ("Metal2", 10, [((10, 0), 0.45), ((10, 2), 0.45), ((10, 22), 0.45), ((10, 23), 0.0)], (1.0, 4.0), 0.45, None),
-    ("Metal3", 30, [((30, 0), 0.45), ((30, 2), 0.45), ((30, 22), 0.45), ((30, 23), 0.0)], (4.0, 1.0), 0.45, None),
-    ("Metal4", 50, [((50, 0), 0.45), ((50, 2), 0.45), ((50, 22), 0.45), ((50, 23), 0.0)], (1.0, 4.0), 0.45, None),
-    ("Metal5", 67, [((67, 0), 0.45), ((67, 2), 0.45), ((67, 22), 0.45), ((67, 23), 0.0)], (4.0, 1.0), 0.45, None),
-    ("Metal2", 10, [((10, 0), 0.45), ((10, 2), 0.45), ((10, 22), 0.45), ((10, 23), 0.0)], (1.0, 2.0), 0.45, None),
-    ("Metal3", 30, [((30, 0), 0.45), ((30, 2), 0.45), ((30, 22), 0.45), ((30, 23), 0.0)], (2.0, 1.0), 0.45, None),
-    ("Metal4", 50, [((50, 0), 0.45), ((50, 2), 0.45), ((50, 22), 0.45), ((50, 23), 0.0)], (1.0, 2.0), 0.45, None),
-    ("Metal5", 67, [((67, 0), 0.45), ((67, 2), 0.45), ((67, 22), 0.45), ((67, 23), 0.0)], (2.0, 1.0), 0.45, None),
-    ("TopMetal1", 126, [((126, 0), 3.0), ((126, 2), 3.0), ((126, 23), 0.0)], (10.0, 5.0), 3.0, None),
-    ("TopMetal2", 134, [((134, 0), 3.0), ((134, 2), 3.0), ((134, 23), 0.0)], (5.0, 10.0), 3.0, None),
+                  ((28, 0), 1.5), ((31, 0), 1.5), ((32, 0), 1.5), ((1, 23), 0.0), ((5, 23), 0.0)], (3.4, 3.4), 1.6, 1.5, False),
+    ("Metal1", 8, [((8, 0), 0.6), ((8, 2), 0.6), ((8, 23), 0.0)], (2.0, 2.5), 0.6, 0.6, False),
+    ("Metal2", 10, [((10, 0), 0.6), ((10, 2), 0.6), ((10, 23), 0.0)], (2.5, 2.0), 0.6, None, False),
+    ("Metal3", 30, [((30, 0), 0.6), ((30, 2), 0.6), ((30, 23), 0.0)], (2.0, 2.5), 0.6, None, False),
+    ("Metal4", 50, [((50, 0), 0.6), ((50, 2), 0.6), ((50, 23), 0.0)], (2.5, 2.0), 0.6, None, False),
+    ("Metal5", 67, [((67, 0), 0.6), ((67, 2), 0.6), ((67, 23), 0.0)], (2.0, 2.5), 0.6, None, False),
+    ("Metal4", 50, later_keepouts(50, 0.5), (1.2, 1.2), 0.5, None, False),
+    ("Metal5", 67, later_keepouts(67, 0.5), (1.2, 1.2), 0.5, None, False),
+    ("Metal4", 50, later_keepouts(50, 0.45), (1.0, 4.0), 0.45, None, False),
+    ("Metal5", 67, later_keepouts(67, 0.45), (4.0, 1.0), 0.45, None, False),
+    ("Metal4", 50, later_keepouts(50, 0.45), (1.0, 2.0), 0.45, None, False),
+    ("Metal5", 67, later_keepouts(67, 0.45), (2.0, 1.0), 0.45, None, False),
+    ("Metal2", 10, later_keepouts(10, 0.45), (1.0, 5.0), 0.45, None, True),
+    ("Metal3", 30, later_keepouts(30, 0.45), (5.0, 1.0), 0.45, None, True),
+    ("Metal2", 10, later_keepouts(10, 0.45), (1.0, 2.0), 0.45, None, True),
+    ("Metal3", 30, later_keepouts(30, 0.45), (2.0, 1.0), 0.45, None, True),
+    ("Metal2", 10, later_keepouts(10, 0.45), (1.0, 1.0), 0.45, None, True),
+    ("Metal3", 30, later_keepouts(30, 0.45), (1.0, 1.0), 0.45, None, True),
+    ("TopMetal1", 126, [((126, 0), 3.0), ((126, 2), 3.0), ((126, 23), 0.0)], (10.0, 5.0), 3.0, None, False),
+    ("TopMetal2", 134, [((134, 0), 3.0), ((134, 2), 3.0), ((134, 23), 0.0)], (5.0, 10.0), 3.0, None, False),
 ]
 
 # Fill tiles are laid in a scratch cell and copied flat into the top cell.
 die_area = die.area() * dbu * dbu
-for name, number, keepouts, (width, height), space, row_space in plans:
+for name, number, keepouts, (width, height), space, row_space, free_origin in plans:
     margin = um(max(2.0, keepouts[0][1]))
     free = inner - bonds.sized(margin)
     skipped = set(bond_cells)
@@ -150,9 +159,27 @@ for name, number, keepouts, (width, height), space, row_space in plans:
     tile_layout_cell = layout.create_cell(f"fill_tile_{name}")
     tile_layout_cell.shapes(layer(number, 22)).insert(db.Box(0, 0, um(width), um(height)))
     scratch = layout.create_cell(f"fill_scratch_{name}")
-    footprint = db.Box(0, 0, um(width + space), um(height + space))
-    scratch.fill_region(free, tile_layout_cell.cell_index(), footprint, die.p1)
-    tiles = db.Region(scratch.begin_shapes_rec(layer(number, 22))).merged()
+    if free_origin:
+        scratch.fill_region_multi(free, tile_layout_cell.cell_index(), db.Box(0, 0, um(width), um(height)),
+                                  db.Vector(um(width + space), 0), db.Vector(0, um(height + space)),
+                                  db.Vector(um(space), um(space)), None, db.Box())
+    else:
+        footprint = db.Box(0, 0, um(width + space), um(height + space))
+        scratch.fill_region(free, tile_layout_cell.cell_index(), footprint, die.p1)
+    tiles = db.Region()
+    tiles.merged_semantics = False
+    for polygon in db.Region(scratch.begin_shapes_rec(layer(number, 22))).each():
+        tiles.insert(polygon)
+
+    # A gap's own origin follows its outline, which can be off the 5 nm grid inside the I/O
+    # cells, so the tiles are snapped to it, moving 2 nm at most within their 0.45 um room.
+    # Tiles of one pass keep their spacing within a gap, but gaps filled from different
+    # origins can meet at a corner. Tiles closer than 0.42 um there (M2Fil.b, M3Fil.b) are dropped.
+    if free_origin:
+        tiles = tiles.snapped(um(0.005), um(0.005))
+        tiles.merged_semantics = False
+        crowded = tiles.sized(um(0.42 / 2) - 1).merged().interacting(tiles, 2)
+        tiles = tiles.not_interacting(crowded)
     top.shapes(layer(number, 22)).insert(tiles)
     scratch.delete()
     tile_layout_cell.delete()
