@@ -349,3 +349,82 @@ specification and the interface description.
      - low
      - Text corrected.
      - none needed
+
+Findings of the layout runs
+---------------------------
+
+The whole sign-off of run 008 and the reading of its layout gave these findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 35 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - L1
+     - The fs1 read register fed the 256-way root look-up and the wire back to
+       the labeler in one cycle, 0.19 ns short at the slow corner.
+     - high
+     - The looked-up roots are registered before the word ring, which grew
+       to five words read five columns ahead.
+     - sign-off slack, run 010
+   * - L2
+     - The flow read setup 0.44 ns better than sign-off, hidden by a 0.4 ns
+       margin: the slow corner's capacitance is 1.12 times nominal, and the
+       platform gave vias a tenth of their resistance.
+     - medium
+     - Layer values fitted to the sign-off extraction; setup margin 0.2 ns,
+       and 0.45 ns for the repair after routing, which extracts at nominal.
+     - table in run 009
+   * - L3
+     - Shift-mode removal at the fast corner missed by 0.015 ns, and keeping
+       the delay cells then broke the release bound of rst_n.
+     - medium
+     - Delay for removal per reset branch, capped by the release bound.
+     - sign-off slack, run 010
+   * - L4
+     - The ring run failed on both netlists in test mode.
+     - medium
+     - None in the design: the sign-off command's simulator keeps a shared
+       term at its time-zero value. Listed in pending as a fault of the tool.
+     - own check ``make ring-netlist``, run 010
+   * - L5
+     - Fill touched the I/O cells' metal, and six 800 um windows between the
+       SRAM pairs had under 25% Metal2.
+     - high
+     - Fill reads every cell's metal, and Metal2 and Metal3 take strips of
+       the smallest width, each gap on its own grid.
+     - sign-off DRC and LVS, run 010
+   * - L6
+     - Global routing ended 3,163 tracks over the adjusted capacity.
+     - medium
+     - Adjustments set to what the detailed router lost, and rail-to-stripe
+       stacks two cuts wide; a few single tracks stay over at the parent-table
+       SRAMs' east halo.
+     - runs 009 and 010
+   * - L7
+     - With the new parasitics the record-port leaf came out 0.5 ns late and
+       the skew reached 0.631 ns.
+     - medium
+     - The leaf aims 0.3 ns ahead of the flip-flops' mean.
+     - ``make clock-arrival``, run 010
+   * - L8
+     - Coverage was not in CI after the RTL freeze.
+     - low
+     - Added to the function step.
+     - CI
+   * - L9
+     - The parent words' survivor field is written and never read.
+     - low
+     - Stated in the specification: the root table answers every look-up,
+       so nothing follows parents; the field stays in the 16-bit word.
+     - none needed
+   * - L10
+     - The layout picture named no SRAM and did not mark the cell area.
+     - low
+     - Drawn from the final GDS with the SRAM names and the standard-cell
+       area.
+     - ``make layout-picture``
