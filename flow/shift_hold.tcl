@@ -15,6 +15,12 @@ source $::env(LAYER_PARASITICS_FILE)
 set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Tester inputs
+# Sign-off read the hold of the pads' inputs into the pixel tree and the chain heads up to
+# 0.11 ns worse on the routed layout than this estimate did, so this session moves their
+# earliest change 0.15 ns ahead of the clock and the repair keeps that much more on them.
+set_input_delay -clock core_clk -min -0.15 [get_ports {pix_data[*] pix_frame ring_din ring_latch scan_en}]
 estimate_parasitics -placement
 report_worst_slack -min -digits 3
 
@@ -73,12 +79,21 @@ foreach branch $branches {
     if {$slack >= $removal_margin} {
       break
     }
-    set net [get_nets -of_objects [lindex $pins 0]]
-    unset_dont_touch $net
-    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pins \
-      -buffer_name removal_delay -net_name removal_delay
-    set_dont_touch [list $net [get_nets -of_objects [lindex $pins 0]]]
-    incr removal_cells
+
+    # The two stages of a synchronizer can hang on different nets of the reset tree, so each
+    # net of the branch gets a delay cell of its own.
+    set pins_by_net [dict create]
+    foreach pin $pins {
+      dict lappend pins_by_net [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    dict for {net_name net_pins} $pins_by_net {
+      set net [get_nets $net_name]
+      unset_dont_touch $net
+      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $net_pins \
+        -buffer_name removal_delay -net_name removal_delay
+      set_dont_touch [list $net [get_nets -of_objects [lindex $net_pins 0]]]
+      incr removal_cells
+    }
     detailed_placement
     estimate_parasitics -placement
   }
