@@ -100,13 +100,15 @@ rows.merge()
 # take its own grid origin. The figures follow the kit's fill rules (AFil, GFil, MFil and
 # TMnFil) with some room. Activ tiles keep 1.5 um from the device layers of the seal ring,
 # since the GatPoly strips that cross them reach 0.18 um beyond them and must keep 1.1 um.
-# Metal4 and Metal5 get a second pass of small tiles, then narrow strips along the routing
-# direction, long and then short, in the gaps that the first leaves.
+# Metal5 gets a second pass of small tiles, then narrow strips along the routing direction,
+# long and then short, in the gaps that the first leaves.
 #
-# Metal2 and Metal3 then get strips of the kit's smallest width (1 um), long, short and square,
-# each gap on its own grid origin, so that they go into the free tracks between the routes.
-# The logic between the SRAM pairs has a via or pin stub on these layers every few square
-# microns, and on one grid its 800 um windows kept 20 to 25% against the 25% of MFil.h.
+# Metal2, Metal3 and Metal4 then get strips of the kit's smallest width (1 um), long, short and
+# square, each gap on its own grid origin, so that they go into the free tracks between the
+# routes. The logic between the SRAM pairs has a via or pin stub on these layers every few
+# square microns, and on one grid its 800 um windows kept 20 to 25% against the 25% of MFil.h
+# (Metal4 once the grid's via stacks were narrowed). Metal5 keeps one grid, because the strips
+# took its chip-wide density near the 60% limit.
 def later_keepouts(number, distance):
     return [((number, 0), distance), ((number, 2), distance), ((number, 22), distance), ((number, 23), 0.0)]
 
@@ -119,17 +121,17 @@ plans = [
     ("Metal3", 30, [((30, 0), 0.6), ((30, 2), 0.6), ((30, 23), 0.0)], (2.0, 2.5), 0.6, None, False),
     ("Metal4", 50, [((50, 0), 0.6), ((50, 2), 0.6), ((50, 23), 0.0)], (2.5, 2.0), 0.6, None, False),
     ("Metal5", 67, [((67, 0), 0.6), ((67, 2), 0.6), ((67, 23), 0.0)], (2.0, 2.5), 0.6, None, False),
-    ("Metal4", 50, later_keepouts(50, 0.5), (1.2, 1.2), 0.5, None, False),
     ("Metal5", 67, later_keepouts(67, 0.5), (1.2, 1.2), 0.5, None, False),
-    ("Metal4", 50, later_keepouts(50, 0.45), (1.0, 4.0), 0.45, None, False),
     ("Metal5", 67, later_keepouts(67, 0.45), (4.0, 1.0), 0.45, None, False),
-    ("Metal4", 50, later_keepouts(50, 0.45), (1.0, 2.0), 0.45, None, False),
     ("Metal5", 67, later_keepouts(67, 0.45), (2.0, 1.0), 0.45, None, False),
     ("Metal2", 10, later_keepouts(10, 0.45), (1.0, 5.0), 0.45, None, True),
+    ("Metal4", 50, later_keepouts(50, 0.45), (1.0, 5.0), 0.45, None, True),
     ("Metal3", 30, later_keepouts(30, 0.45), (5.0, 1.0), 0.45, None, True),
     ("Metal2", 10, later_keepouts(10, 0.45), (1.0, 2.0), 0.45, None, True),
+    ("Metal4", 50, later_keepouts(50, 0.45), (1.0, 2.0), 0.45, None, True),
     ("Metal3", 30, later_keepouts(30, 0.45), (2.0, 1.0), 0.45, None, True),
     ("Metal2", 10, later_keepouts(10, 0.45), (1.0, 1.0), 0.45, None, True),
+    ("Metal4", 50, later_keepouts(50, 0.45), (1.0, 1.0), 0.45, None, True),
     ("Metal3", 30, later_keepouts(30, 0.45), (1.0, 1.0), 0.45, None, True),
     ("TopMetal1", 126, [((126, 0), 3.0), ((126, 2), 3.0), ((126, 23), 0.0)], (10.0, 5.0), 3.0, None, False),
     ("TopMetal2", 134, [((134, 0), 3.0), ((134, 2), 3.0), ((134, 23), 0.0)], (5.0, 10.0), 3.0, None, False),
