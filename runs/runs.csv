@@ -19,3 +19,7 @@ run,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 007,GDS,04debc9+flow,,,,,,,seal ring and fill; kit density deck: all chip densities pass (GatPoly 15.2%); M2Fil.h 6 windows under 25% (lowest 19.7%)
 008,sign-off (whole),2797ee6,-0.160,-3.5,0.117,,,,first whole run: netlist checks stopped on a cell and net of one name; port budgets counted from the mean arrival; scan heads in the core
 008,sign-off (whole),ea41fe5,-0.190,-0.96,-0.015,0,6894,1316200,second whole run: setup miss on the frame-store read into the root look-up; DRC and LVS faults from the fill only; RTL frozen at 04debc9
+009,sign-off slack,d694d1b,-0.227,-1.57,-0.188,5498,,,frame-store register stage; flow parasitics of run 008; kept reset delay cells broke the release bound in the flow
+009,sign-off slack,732571a,0.233,0.0,0.084,70,,,parasitics fitted to sign-off; adjustments 0.2 0.2 0 0.15; removal delay per reset branch; skew 0.631 ns slow
+009,sign-off slack,732571a+two-cut stacks,0.527,0.0,0.033,5,,,record leaf aimed 0.1 ns ahead; skew 0.550 ns slow
+010,sign-off (whole),979a60a,0.435,0.0,0.022,,3,1328017,record leaf slew 326 ps; M4Fil.h in 3 windows; stale record figures; ring runs open as a simulator fault
