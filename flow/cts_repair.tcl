@@ -203,10 +203,10 @@ dict for {name iterms} $sram_pins {
 # Record port leaf
 # The rec_clk divider and the registers of rec_data, rec_valid and rec_trigger change on the
 # same core edge and the board needs hold between them, so they share one tree net through
-# two equal buffers (eight loads a buffer at most). They aim 0.3 ns ahead of the flip-flops'
-# mean, because the branch came out 0.2 to 0.55 ns later against the other flip-flops after
-# routing than on the estimate with the fitted layer parasitics (0.5 ns after the mean, near
-# the skew target, when it aimed 0.15 ns after it).
+# two equal buffers (eight loads a buffer at most). They aim at the flip-flops' mean. Since
+# the registers stand together by the pad, the leaf came out within 0.1 ns of its estimate
+# against the other flip-flops after routing; when they were spread it came out up to 0.55 ns
+# later.
 set record_flops {}
 foreach inst [$block getInsts] {
   if {[regexp {^u_core[./]u_output[./](rec_clk_div|rec_data\\?\[\d\\?\]|rec_valid|rec_trigger)\$} [$inst getName]]} {
@@ -239,7 +239,7 @@ foreach group $groups index {0 1} {
   }
   set location [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
   if {$record_net eq ""} {
-    set record_net [hang_on_tree $iterms $location [expr {$::flop_arrival - 0.3}] clock_record_$index 400]
+    set record_net [hang_on_tree $iterms $location $::flop_arrival clock_record_$index 400]
   } else {
     lassign $location x y
     set buffer [odb::dbInst_create $block $::leaf_master clock_record_$index]
