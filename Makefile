@@ -22,9 +22,11 @@ early: $(FLOW_WORK)/global_place/check.log
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_WORK)/global_place/$(FLOW_TOP).def --out build/signoff/early
 
 # Whole sign-off from the final layout, then the project's own checks; every miss not
-# listed in signoff/pending fails
+# listed in signoff/pending fails. SIGNOFF_FLAGS=--release applies the release bars.
+SIGNOFF_FLAGS ?=
+
 signoff: gds views
-	signoff run $(SIGNOFF_CONFIG) -j 12 --out build/signoff/llucmajor_trg; verdict=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j 12 $(SIGNOFF_FLAGS) --out build/signoff/llucmajor_trg; verdict=$$?; \
 	$(MAKE) --no-print-directory -k own-checks; own=$$?; \
 	test $$verdict -eq 0 -a $$own -eq 0
 
