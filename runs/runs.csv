@@ -23,3 +23,4 @@ run,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 009,sign-off slack,732571a,0.233,0.0,0.084,70,,,parasitics fitted to sign-off; adjustments 0.2 0.2 0 0.15; removal delay per reset branch; skew 0.631 ns slow
 009,sign-off slack,732571a+two-cut stacks,0.527,0.0,0.033,5,,,record leaf aimed 0.1 ns ahead; skew 0.550 ns slow
 010,sign-off (whole),979a60a,0.435,0.0,0.022,,3,1328017,record leaf slew 326 ps; M4Fil.h in 3 windows; stale record figures; ring runs open as a simulator fault
+011,sign-off (whole),be69090,0.271,0.0,0.024,7,0,1324374,all checks pass but record (stale figures); ring runs open as a simulator fault; own arrival check skew 0.664 ns slow
