@@ -11,35 +11,60 @@ a 67-pad ring, eight two-port SRAMs and a 135 MHz core clock.
 
 The specification is `doc/plan.rst`, what the board sees at the pins and
 registers is `doc/interface.rst`, and the reviews of the plan are in
-`doc/design_review.rst`. Runs and their records are in `runs/`.
+`doc/design_review.rst`. Board, package and test engineers start from
+`doc/integration.rst`. The table of clock arrival at every SRAM pin and flop
+group is `doc/clock_arrival.rst`, which `make signoff` writes. Runs and their
+records are in `runs/`.
 
 ## Status
 
-**Not signed off.** The RTL is frozen at commit 04debc9. The figures below
-come from the second whole sign-off run (`runs/008_first_signoff.rst`) on the
-layout built from commit ea41fe5, and from `make own-checks` on that run.
+**Release 1.0 is commit 20242cf. It is not signed off.** The figures below come
+from run 012 (`runs/012_release.rst`), a `make signoff SIGNOFF_FLAGS=--release`
+from a clean clone of that commit, and from the own checks of the same run.
+The RTL was frozen at commit 04debc9 and changed once after that, to give the
+frame store's root look-up a register stage of its own (reason and figures in
+`runs/009_closure.rst`).
 
-| target | limit | measured | state |
+    SIGNOFF FAIL llucmajor_trg (not signed off): 28 passed; failed: gatesim, record
+
+| target | limit | measured (run 012) | state |
 |---|---|---|---|
-| setup, every mode and corner, 5% OCV | >= 0 | -0.190 ns, func slow (frame-store read into the root look-up); fast and shift met | open |
-| hold, every mode and corner | >= 0 | +0.117 ns worst; shift-mode removal at the fast corner -0.015 ns | open |
-| core clock insertion from the pad | 3.5 ns | 2.335 ns slow, 1.022 ns fast | met |
-| skew over flops and SRAM clock pins, SRAM internal delay counted | 0.6 ns | 0.505 ns slow, 0.238 ns fast | met |
-| hold buffers | under 8% of cell area | 0.71% | met |
-| static IR drop, each rail | 3% | 0.27% VDD, 0.22% VSS | met |
-| supply grid and pads within the LEF's DC current limits | within | worst Metal1 rail at 27% of its limit; the kit gives its pads none | met |
-| DRC with seal ring and fill | clean | cells and routing clean; fill faults only (see `signoff/pending`) | open |
-| LVS | clean | fill touching the I/O cells' Metal1 (see `signoff/pending`) | open |
+| setup, every mode and corner, 5% OCV | >= 0 | +0.452 ns (func, slow) | met |
+| hold, every mode and corner | >= 0 | +0.014 ns (shift, fast) | met |
+| core clock insertion from the pad | 3.5 ns | 1.951 ns slow, 0.912 ns fast | met |
+| skew over flops and SRAM clock pins, SRAM internal delay counted | 0.6 ns | 0.406 ns slow, 0.156 ns fast | met |
+| hold buffers | under 8% of cell area | 0.69% (1,029 cells) | met |
+| static IR drop, each rail | 3% | 0.36% VDD, 0.32% VSS | met |
+| supply grid within the LEF's DC current limits | within | worst Metal1 rail at 18% of its limit | met |
+| DRC with seal ring and fill, LVS | clean | 0 markers, 0 faults | met |
+| signal wiring on Metal1 to Metal5 | no top-metal wire | 0 um on TopMetal1 and TopMetal2 | met |
+| die area | 6,600,000 to 6,760,000 um2 | 6,718,464 um2 (2,592 um square) | met |
 | throughput (`ops_per_frame`) | at least 27 | 27.00 | met |
 | trigger latency (`trigger_cycles`) | at most 22 | 16.82 | met |
 | coverage of lines and branches | 90% | 100% and 100% | met |
 | mutants caught | 85% and 70% | 93% (28 of 30) and 75% (15 of 20) | met |
-| logic cells | about 31,000 | 71,529 synthesized in all; the estimate left out the label table's look-ups | estimate corrected |
+| gate-level runs on both netlists | pass | all but the ring run's test-mode phase | open (simulator fault) |
+| power at the workload (typical) | measured | 73.2 mW | |
+| logic cells | about 31,000 | 71,693 synthesized; the estimate left out the label table's look-ups | estimate corrected |
 
-The table of clock arrival at every SRAM pin and flop group is in
-`runs/008_first_signoff.rst`. Every item of the sign-off command that is not
-met stands in `signoff/pending` with its figure; the routing item there is a
-limit that counts the chip's bond pads as signal wiring.
+Closed since run 008: setup at the slow corner, shift-mode removal, DRC and LVS
+of the fill, global-route overflow from 3,163 tracks to 8, and the skew margin.
+
+Open:
+
+* The ring run fails in its test-mode phase on both netlists under the sign-off
+  command. The command's simulator keeps a term that both reset bypass muxes
+  share at its time-zero value; the same build with its data-flow optimization
+  off passes, and so does the four-state simulator (`runs/009_closure.rst`). The
+  two items stand in `signoff/pending` as a fault of the tool, and the own check
+  `make ring-netlist` stands in for them and passes. Under the release bars a
+  pending item counts as failed, so the chip cannot be signed off while the
+  tool has this fault.
+* `record` failed in run 012 because the new clock leaf moved the worst setup
+  path by 0.18 ns from run 011's recorded figure. The slack figures of run 012 were
+  recorded afterwards (`runs/signoff.csv`).
+* Global routing still ends 5 to 8 single tracks over the adjusted capacity at
+  the east edge of the parent-table SRAMs; detailed routing is clean.
 
 ## Building and testing
 
@@ -50,11 +75,14 @@ The test command, which CI runs, is
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, the flow
 through global and detailed placement with its checks, the equivalence of the
 placed netlist with the RTL, the sign-off command's early check on the placed
-DEF, and the floorplan and scan check, and prints a count of the steps. Other
-targets: `make bench`, `make place`, `make gds`, `make views` (GDS, LEF,
-Liberty at each corner, netlist, SPEF, SDC), `make signoff` (everything from a
-clean checkout to GDS, then the sign-off command and the own checks),
-`make own-checks` and `make model` (the two protocol models, outside CI).
+DEF, and the floorplan and scan check, and prints a count of the steps (7 steps,
+about 8 minutes). Other targets: `make bench`, `make place`, `make gds`,
+`make views` (GDS, LEF, Liberty at each corner, netlist, SPEF, SDC),
+`make layout-picture`, `make signoff` (everything from a clean checkout to GDS
+and views, then the sign-off command and the own checks; `SIGNOFF_FLAGS=--release`
+applies the release bars), `make own-checks` (clock arrival, hold buffers,
+current density, scan shift, the views against the flat layout, and the ring
+run on both netlists) and `make model` (the two protocol models, outside CI).
 
 The tools that the project needs, beyond the IHP SG13G2 kit and
 OpenROAD-flow-scripts, are the installed sign-off command `signoff`, Verilator,
