@@ -10,10 +10,10 @@ scan test, power and the hand-off views. The pins and registers themselves are
 specified in the interface description (title "Llucmajor-TRG interface",
 section "Pins"), and the function in the specification.
 
-Figures name the run that made them. All of them come from run 011, whole
-sign-off of commit be69090. A figure that the repository and the reports do
-not give is marked as not given, and a derived figure shows how it was
-derived.
+Figures name the run that made them. All of them come from run 012, the whole
+sign-off with the release bars of commit 20242cf (release 1.0). A figure that
+the repository and the reports do not give is marked as not given, and a
+derived figure shows how it was derived.
 
 Pads and leads
 --------------
@@ -128,14 +128,14 @@ over the VDD grid. The core current is therefore 64.5 mW / 1.2 V = 53.7 mA,
 returned on VSS. The IR-drop outputs give currents per grid segment and not per
 pad, so the split between the pads is not given. Spread evenly it is 6.7 mA
 per pad. The largest single grid current the solver reported is 8.71 mA on VDD
-and 9.69 mA on VSS. The static drop was 0.36% (4.31 mV) on VDD and 0.32% (3.84
+and 9.69 mA on VSS. The static drop was 0.36% (4.33 mV) on VDD and 0.32% (3.85
 mV) on VSS against 3%.
 
 ======================================  ==========  ======================================
 supply                                  pairs       current at the workload
 ======================================  ==========  ======================================
 VDD and VSS (core, SRAM array)          8           53.7 mA in all, 6.7 mA a pair on
-                                                    average (run 011 power and IR runs)
+                                                    average (run 012 power and IR runs)
 IOVDD and IOVSS (pad cells and loads)   4           not given by the sign-off; see below
 ======================================  ==========  ======================================
 
@@ -164,11 +164,11 @@ ring_clk    10 MHz        board, lead 65                    ring sampled on risi
 
 ``core_clk`` enters at the south-west corner and is balanced across the whole
 core. From its pad the latest flip-flop or SRAM clock pin is reached after
-1.948 ns at the slow corner and 0.908 ns at the fast one (limit 3.5 ns). The
-skew over the flip-flops and the sampling times of the SRAM ports is 0.267 ns
-at the fast corner and 0.664 ns at the slow one, which is over the 0.6 ns
-limit. At the slow corner it spans from 1.428 ns at the earliest flip-flop of
-the output unit to 2.092 ns at the sampling time of the record SRAM
+1.951 ns at the slow corner and 0.912 ns at the fast one (limit 3.5 ns). The
+skew over the flip-flops and the sampling times of the SRAM ports is 0.156 ns
+at the fast corner and 0.406 ns at the slow one, within the 0.6 ns limit. At
+the slow corner it spans from 1.689 ns at the earliest flip-flop of the ring
+unit (``u_core.u_ring``) to 2.095 ns at the sampling time of the record SRAM
 ``u_core.rc1``. The full table is generated into "Clock arrival of core_clk"
 by ``make clock-arrival``.
 
@@ -181,34 +181,34 @@ Port timing at the board
 The constraints budget every port from its own clock's edge at the chip's
 pads, with 10 pF on each output and a board driver like ``sg13g2_buf_4`` on
 each input. The table gives the budgets and what the final layout makes of
-them. The chip figures come from ``make views-check`` on the views of run 011's
+them. The chip figures come from ``make views-check`` on the views of run 012's
 layout (the flow's own extraction, pessimism removal off), worst over the pins
 of each port and over the corners.
 
 ============================================  ==============================  ====================================
-port                                          budget at the pads              chip, run 011 layout
+port                                          budget at the pads              chip, run 012 layout
 ============================================  ==============================  ====================================
-``pix_data``, ``pix_frame``                   change 1.0 ns to 4.0 ns after   setup slack 1.284 ns (slow), hold
-                                              ``pix_clk`` rises, captured on  slack 0.987 ns (typical) and 0.988
+``pix_data``, ``pix_frame``                   change 1.0 ns to 4.0 ns after   setup slack 1.315 ns (slow), hold
+                                              ``pix_clk`` rises, captured on  slack 0.973 ns (typical) and 0.977
                                               the next rising edge            ns (fast)
-``rec_data``, ``rec_valid``, ``rec_trigger``  change after ``rec_clk`` rises  change 2.96 to 5.66 ns after the
-                                              and are valid 6.0 ns before     ``rec_clk`` edge (slow), 1.65 to
-                                              the next rising edge, into 10   3.58 ns (typical), 0.99 to 2.43 ns
-                                              pF                              (fast), setup slack 1.82 ns, hold
-                                                                              slack 0.56 ns
-``ring_din``, ``ring_latch``                  change 0 ns to 45 ns after      setup slack 45.31 ns (slow), hold
-                                              ``ring_clk`` rises              slack 0.66 ns (fast)
-``ring_dout``                                 valid 50 ns after ``ring_clk``  changes 5.94 ns (fast) to 15.70 ns
+``rec_data``, ``rec_valid``, ``rec_trigger``  change after ``rec_clk`` rises  change 3.04 to 5.64 ns after the
+                                              and are valid 6.0 ns before     ``rec_clk`` edge (slow), 1.70 to
+                                              the next rising edge, into 10   3.57 ns (typical), 1.02 to 2.42 ns
+                                              pF                              (fast), setup slack 1.78 ns, hold
+                                                                              slack 0.57 ns
+``ring_din``, ``ring_latch``                  change 0 ns to 45 ns after      setup slack 45.14 ns (slow), hold
+                                              ``ring_clk`` rises              slack 0.56 ns (fast)
+``ring_dout``                                 valid 50 ns after ``ring_clk``  changes 5.92 ns (fast) to 15.63 ns
                                               rises, into 10 pF               (slow) after the ``ring_clk`` edge
 ============================================  ==============================  ====================================
 
 Each setup and hold slack already includes the constraints' clock uncertainty
 (3% of the period for setup, 50 ps for hold) and the 5% on-chip variation. The
-pixel inputs can therefore arrive up to 4.0 + 1.284 = 5.28 ns after the
-``pix_clk`` edge at the pad, and must not change before 0.01 ns after the edge
-(1.0 - 0.987 ns). The board samples the record outputs on the rising edge of
+pixel inputs can therefore arrive up to 4.0 + 1.315 = 5.315 ns after the
+``pix_clk`` edge at the pad, and must not change before 0.027 ns after the edge
+(1.0 - 0.973 ns). The board samples the record outputs on the rising edge of
 ``rec_clk`` that follows the edge they changed after, so the board has 14.815 -
-5.66 = 9.16 ns of setup and 0.99 ns of hold, less its own trace skew between
+5.643 = 9.172 ns of setup and 1.02 ns of hold, less its own trace skew between
 ``rec_clk`` and the data. ``rst_n`` has no board budget: its path to the reset
 synchronizers is held to one core period.
 
@@ -278,7 +278,7 @@ chain  scan in (lead)      scan out (lead)      flip-flops   lockup latches
 =====  ==================  ===================  ===========  ==============
 
 The lengths and latches are those that the own scan-shift check traced and
-shifted on run 011's final netlist (9,096 flip-flops, no wrong bit). Each chain
+shifted on run 012's final netlist (9,096 flip-flops, no wrong bit). Each chain
 starts on a flip-flop of the pixel tree. Where a chain passes from one clock
 tree into another, a lockup latch follows the last flip-flop of the first tree
 and is open while that flip-flop's clock is low.
@@ -310,11 +310,11 @@ testbench's sustained workload, against the specification's estimate of about
 =====================  =========  =====================  =========
 by kind                mW         by group               mW
 =====================  =========  =====================  =========
-internal               54.45      sequential             41.05
-switching              18.71      clock                  16.66
+internal               54.46      sequential             41.05
+switching              18.69      clock                  16.63
 leakage                0.02       pad cells              8.68
                                   SRAM macros            4.75
-                                  combinational          2.03
+                                  combinational          2.06
 total                  73.17      total                  73.17
 =====================  =========  =====================  =========
 
@@ -348,7 +348,7 @@ model with the chip's LEF into a netlist that holds the chip alone, and
 compares every port figure above (setup and hold slack at each input, arrival,
 slack and delay after ``rec_clk`` at each output) with a flat run of the final
 netlist, its SPEF and the working-mode constraints at the same corner. It
-fails on a difference of more than 25 ps. On run 011's views the largest
+fails on a difference of more than 25 ps. On run 012's views the largest
 difference was 12 ps. The model cannot see that a record register and
 ``rec_clk`` share their clock path, so both runs of the check leave pessimism
 removal off. Its path from ``rst_n`` is not compared, because that constraint
@@ -357,26 +357,25 @@ ignores clock latency, which the model's arcs hold inside.
 Open items
 ----------
 
-The chip is not signed off. Run 011 ended in SIGNOFF FAIL, with 28 groups
-passed, ``record`` failed and ``gatesim`` open, and one of the own checks
-failed. Setup, hold, recovery and removal passed in both modes at every corner,
-as did DRC, LVS, the static IR drop and the other own checks. These items stood
-open after the run:
+The chip is not signed off. Run 012 ended in SIGNOFF FAIL, with 28 groups
+passed and ``gatesim`` and ``record`` failed. Setup, hold, recovery and removal
+passed in both modes at every corner, as did DRC, LVS, the static IR drop and
+every own check, the clock arrival check included. These items stood open
+after the run:
 
 * The test-mode ring runs of the testbench fail on the synthesized and the
   final netlists, because every ring response reads zero. This is a fault of
   the sign-off command's simulator, which keeps ``test_mode & rst_n``, shared by
   the netlist's two reset bypass muxes, in a temporary that it assigns only at
   time zero, so the ring and core resets never release in test mode. Both runs
-  are listed in ``signoff/pending``. The own check ``ring-netlist`` stands in
-  for them, and in run 011 it passed on both netlists from all three starts.
-* The ``core_clk`` skew at the slow corner is 0.664 ns against the 0.6 ns
-  limit (section "Clocks"), so the own clock arrival check failed. The fast
-  corner passed.
-* The ``record`` check of the sign-off failed because the recorded sign-off
-  figures (``runs/signoff.csv``) were still those of run 008. The setup slack
-  was 0.271 ns against the recorded -0.190 ns and the wire length 6.17 m
-  against 6.32 m, and nine figures of the run were not recorded at all.
+  are listed in ``signoff/pending``. Under the release bars a pending item
+  counts as failed, so ``gatesim`` failed. The own check ``ring-netlist``
+  stands in for the two runs, and in run 012 it passed on both netlists from
+  all three starts.
+* The ``record`` check failed only because the setup slack moved by more than
+  2% of the period from the figure recorded from run 011 (0.452 ns against
+  0.271 ns). The sign-off figures (``runs/signoff.csv``) were recorded again
+  from run 012.
 
 The pad-to-lead bond and the I/O supply current are not given in the
 repository, as stated above.
