@@ -370,7 +370,7 @@ The whole sign-off of run 008 and the reading of its layout gave these findings.
      - high
      - The looked-up roots are registered before the word ring, which grew
        to five words read five columns ahead.
-     - sign-off slack, run 010
+     - sign-off slack, run 012
    * - L2
      - The flow read setup 0.44 ns better than sign-off, hidden by a 0.4 ns
        margin: the slow corner's capacitance is 1.12 times nominal, and the
@@ -384,33 +384,33 @@ The whole sign-off of run 008 and the reading of its layout gave these findings.
        the delay cells then broke the release bound of rst_n.
      - medium
      - Delay for removal per reset branch, capped by the release bound.
-     - sign-off slack, run 010
+     - sign-off slack, run 012
    * - L4
      - The ring run failed on both netlists in test mode.
      - medium
      - None in the design: the sign-off command's simulator keeps a shared
        term at its time-zero value. Listed in pending as a fault of the tool.
-     - own check ``make ring-netlist``, run 010
+     - own check ``make ring-netlist``, run 012
    * - L5
      - Fill touched the I/O cells' metal, and six 800 um windows between the
        SRAM pairs had under 25% Metal2.
      - high
      - Fill reads every cell's metal, and Metal2 and Metal3 take strips of
        the smallest width, each gap on its own grid.
-     - sign-off DRC and LVS, run 010
+     - sign-off DRC and LVS, run 012
    * - L6
      - Global routing ended 3,163 tracks over the adjusted capacity.
      - medium
      - Adjustments set to what the detailed router lost, and rail-to-stripe
        stacks two cuts wide; a few single tracks stay over at the parent-table
        SRAMs' east halo.
-     - runs 009 and 010
+     - runs 009 and 012
    * - L7
      - With the new parasitics the record-port leaf came out 0.5 ns late and
        the skew reached 0.631 ns.
      - medium
      - The leaf aims 0.3 ns ahead of the flip-flops' mean.
-     - ``make clock-arrival``, run 010
+     - ``make clock-arrival``, runs 011 and 012
    * - L8
      - Coverage was not in CI after the RTL freeze.
      - low
