@@ -27,6 +27,11 @@ frame store's root look-up a register stage of its own (reason and figures in
 
     SIGNOFF FAIL llucmajor_trg (not signed off): 28 passed; failed: gatesim, record
 
+A plain `make signoff` of commit ecb43d2 (the same files with run 012's slack
+figures recorded) then gave the same layout and
+`SIGNOFF OPEN llucmajor_trg (not signed off): 29 passed; open: gatesim`, with
+every own check passing (`runs/013_signoff_open.rst`).
+
 | target | limit | measured (run 012) | state |
 |---|---|---|---|
 | setup, every mode and corner, 5% OCV | >= 0 | +0.452 ns (func, slow) | met |
@@ -62,7 +67,7 @@ Open:
   tool has this fault.
 * `record` failed in run 012 because the new clock leaf moved the worst setup
   path by 0.18 ns from run 011's recorded figure. The slack figures of run 012 were
-  recorded afterwards (`runs/signoff.csv`).
+  recorded afterwards (`runs/signoff.csv`), and `record` passed in run 013.
 * Global routing still ends 5 to 8 single tracks over the adjusted capacity at
   the east edge of the parent-table SRAMs; detailed routing is clean.
 
