@@ -25,9 +25,11 @@ OWN_SLOW_LIBS = $(OWN_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 OWN_FAST_LIBS = $(OWN_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(OWN_KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib $(SRAM_FAST_LIBS)
 
-.PHONY: own-checks clock-arrival hold-buffers current-density scan-shift views-check ring-netlist
+.PHONY: own-checks clock-arrival hold-buffers current-density scan-shift views-check ring-netlist \
+  antenna-test antenna-strict
 
-own-checks: clock-arrival hold-buffers current-density scan-shift views-check ring-netlist
+own-checks: clock-arrival hold-buffers current-density scan-shift views-check ring-netlist antenna-test \
+  antenna-strict
 
 # Clock arrival at every SRAM pin and flop group, one corner a session, merged into a document
 # The measurement exits with an error only when it cannot measure; figures over a limit are
@@ -126,3 +128,23 @@ ring-netlist: $(OWN_SYNTH_NETLIST) $(OWN_NETLIST) scripts/ring_netlist/ring_netl
 	scripts/ring_netlist/ring_netlist.sh $(OWN_SYNTH_NETLIST) $(OWN_RING)/cells.v $(OWN_RING)/synth; synth=$$?; \
 	scripts/ring_netlist/ring_netlist.sh $(OWN_NETLIST) $(OWN_RING)/cells.v $(OWN_RING)/final; final=$$?; \
 	test $$synth -eq 0 -a $$final -eq 0
+
+# Antenna rule with a diode counted only on the layers that join it, on the final GDS
+# The kit's deck counts a diode that only a higher metal joins to the gate; the strict copy
+# does not. antenna-test first runs the check on a small layout that the kit's deck passes and
+# the strict copy must fail, and fails if it does not.
+OWN_GDS ?= $(OWN_LAYOUT)/final/llucmajor_trg.gds
+OWN_ANTENNA_THREADS = 8
+
+antenna-test: scripts/antenna_strict/antenna_strict.sh scripts/antenna_strict/count_markers.py scripts/antenna_strict/bad_gate.py
+	mkdir -p $(OWN_OUT)/antenna_test
+	python3 scripts/antenna_strict/bad_gate.py $(OWN_OUT)/antenna_test/bad.gds
+	if scripts/antenna_strict/antenna_strict.sh $(OWN_OUT)/antenna_test/bad.gds antenna_bad \
+	  $(OWN_OUT)/antenna_test 1 > $(OWN_OUT)/antenna_test/check.log; then \
+	  cat $(OWN_OUT)/antenna_test/check.log; echo "ANTENNA TEST FAIL: the bad layout passed"; exit 1; fi
+	grep -E '^  Ant.b_Metal1 +1$$' $(OWN_OUT)/antenna_test/check.log
+	grep '^ANTENNA FAIL' $(OWN_OUT)/antenna_test/check.log
+	@echo "ANTENNA TEST PASS: the check fails on the unprotected gate"
+
+antenna-strict: $(OWN_GDS) scripts/antenna_strict/antenna_strict.sh scripts/antenna_strict/count_markers.py
+	scripts/antenna_strict/antenna_strict.sh $(OWN_GDS) llucmajor_trg $(OWN_OUT)/antenna_strict $(OWN_ANTENNA_THREADS)
