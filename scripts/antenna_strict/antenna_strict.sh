@@ -25,6 +25,9 @@ fail() { echo "ANTENNA FAIL: $*"; exit 1; }
 [ -s "$gds" ] || fail "no GDS at $gds"
 [ -s "$deck" ] || fail "no antenna deck at $deck"
 mkdir -p "$out"
+# KLayout wrote no report for a relative report path, so both paths are made absolute
+gds=$(cd "$(dirname "$gds")" && pwd)/$(basename "$gds")
+out=$(cd "$out" && pwd)
 rm -f "$out/strict.drc" "$out/antenna.lyrdb" "$out/antenna.log"
 
 # The three changes: no net counts as protected at the end of the stack; a net's ratio at a
@@ -46,4 +49,5 @@ status=$?
 echo "antenna deck: exit $status, $(( $(date +%s) - start )) s, log $out/antenna.log"
 [ $status -eq 0 ] || fail "KLayout exited with $status"
 grep -q "Executing rule Ant.i" "$out/antenna.log" || fail "the deck did not reach its last rule"
+[ -s "$out/antenna.lyrdb" ] || fail "KLayout wrote no report at $out/antenna.lyrdb"
 python3 "$here/count_markers.py" "$out/antenna.lyrdb"
