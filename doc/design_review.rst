@@ -353,7 +353,8 @@ specification and the interface description.
 Findings of the layout runs
 ---------------------------
 
-The whole sign-off of run 008 and the reading of its layout gave these findings.
+The whole sign-off of run 008 and the reading of its layout gave findings L1 to
+L10; L11 came from the sign-off tool's notes on the kit, read again before run 014.
 
 .. list-table::
    :header-rows: 1
@@ -428,3 +429,12 @@ The whole sign-off of run 008 and the reading of its layout gave these findings.
      - Drawn from the final GDS with the SRAM names and the standard-cell
        area.
      - ``make layout-picture``
+   * - L11
+     - No check read the antenna rule with a diode counted only from the
+       layer that joins it to the gate; the kit's deck counts a diode that
+       only a higher metal joins, so a lower-metal wire at an SRAM's edge
+       could break the rule unseen.
+     - medium
+     - Own check with a run-time copy of the kit's deck that counts the diode
+       only from that layer on; 0 markers on the final GDS.
+     - ``make antenna-strict`` and ``make antenna-test``, run 014

@@ -371,11 +371,15 @@ after the run:
   are listed in ``signoff/pending``. Under the release bars a pending item
   counts as failed, so ``gatesim`` failed. The own check ``ring-netlist``
   stands in for the two runs, and in run 012 it passed on both netlists from
-  all three starts.
+  all three starts. Runs 013 and 014 gave the same layout and the same result;
+  run 014 used version 1.6d of the sign-off command, whose simulator is still
+  the one with this fault.
 * The ``record`` check failed only because the setup slack moved by more than
   2% of the period from the figure recorded from run 011 (0.452 ns against
   0.271 ns). The sign-off figures (``runs/signoff.csv``) were recorded again
-  from run 012.
+  from run 012, and ``record`` passed in runs 013 and 014.
+* Global routing ends 8 single tracks over the adjusted capacity next to the
+  parent-table SRAMs; the detailed router routed it without a violation.
 
 The pad-to-lead bond and the I/O supply current are not given in the
 repository, as stated above.

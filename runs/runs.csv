@@ -26,3 +26,4 @@ run,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 011,sign-off (whole),be69090,0.271,0.0,0.024,7,0,1324374,all checks pass but record (stale figures); ring runs open as a simulator fault; own arrival check skew 0.664 ns slow
 012,sign-off (whole release),20242cf,0.452,0.0,0.014,8,0,1323650,release 1.0; all checks pass but the ring runs (simulator fault; failed under the release bars) and record (setup moved 0.18 ns); own checks pass; skew 0.406 ns slow
 013,sign-off (whole),ecb43d2,0.452,0.0,0.014,8,0,1323650,SIGNOFF OPEN: only the ring runs open (simulator fault); own checks pass
+014,sign-off (whole),a5e0136,0.452,0.0,0.014,8,0,1323650,SIGNOFF OPEN: only the ring runs open (simulator fault; retried with command version 1.6d); own checks pass with the strict antenna check (0 markers; rerun at ae03f86 after a path fault)

@@ -30,7 +30,12 @@ frame store's root look-up a register stage of its own (reason and figures in
 A plain `make signoff` of commit ecb43d2 (the same files with run 012's slack
 figures recorded) then gave the same layout and
 `SIGNOFF OPEN llucmajor_trg (not signed off): 29 passed; open: gatesim`, with
-every own check passing (`runs/013_signoff_open.rst`).
+every own check passing (`runs/013_signoff_open.rst`). Run 014
+(`runs/014_signoff_antenna.rst`), a plain `make signoff` of commit a5e0136 on
+2026-12-24 with version 1.6d of the sign-off command, gave the same layout and
+the same verdict; its new own check, the antenna rule with a diode counted only
+from the layer that joins it, gave 0 markers once its path fault was mended in
+commit ae03f86.
 
 | target | limit | measured (run 012) | state |
 |---|---|---|---|
@@ -64,12 +69,14 @@ Open:
   two items stand in `signoff/pending` as a fault of the tool, and the own check
   `make ring-netlist` stands in for them and passes. Under the release bars a
   pending item counts as failed, so the chip cannot be signed off while the
-  tool has this fault.
+  tool has this fault. Tried again in run 014 with the command's version 1.6d:
+  the same failure.
 * `record` failed in run 012 because the new clock leaf moved the worst setup
   path by 0.18 ns from run 011's recorded figure. The slack figures of run 012 were
   recorded afterwards (`runs/signoff.csv`), and `record` passed in run 013.
 * Global routing still ends 5 to 8 single tracks over the adjusted capacity at
-  the east edge of the parent-table SRAMs; detailed routing is clean.
+  the east edge of the parent-table SRAMs (8 in runs 012 to 014); detailed
+  routing is clean. Zero is the aim and is not met.
 
 ## Building and testing
 
@@ -86,8 +93,9 @@ about 8 minutes). Other targets: `make bench`, `make place`, `make gds`,
 `make layout-picture`, `make signoff` (everything from a clean checkout to GDS
 and views, then the sign-off command and the own checks; `SIGNOFF_FLAGS=--release`
 applies the release bars), `make own-checks` (clock arrival, hold buffers,
-current density, scan shift, the views against the flat layout, and the ring
-run on both netlists) and `make model` (the two protocol models, outside CI).
+current density, scan shift, the views against the flat layout, the ring
+run on both netlists, and the strict antenna check with its test; about 30
+minutes more after the sign-off command's 48) and `make model` (the two protocol models, outside CI).
 
 The tools that the project needs, beyond the IHP SG13G2 kit and
 OpenROAD-flow-scripts, are the installed sign-off command `signoff`, Verilator,
