@@ -98,5 +98,12 @@ Global routing ended with the same 8 tracks over the adjusted capacity (at most
 2 on one edge, in the column of TopMetal1 stripes just east of the parent-table
 SRAMs' halo); detailed routing is clean. The gcells
 that overflow have a horizontal capacity of 22 to 24 tracks against 27 to 29
-around them. No new layout was tried in this session, so this item stays open as
-in run 009.
+around them. Read against the database, the parent-table SRAMs end at x =
+1643.47 um, so these columns lie over their east end, below the lower SRAM and in
+the channel between the two, where nets turn round the SRAMs. The VSS and VDD
+TopMetal1 stripes at x = 1638.96 and 1648.96 um cross that edge and stack down to
+every rail in those columns (31 and 32 stacks between 120 um below the lower SRAM
+and the upper one). Leaving those stacks out, with the rails fed by the same nets'
+stripes 60 um to each side, is the next fix to judge at global route; it was
+written but not run in this session, and no new layout was made, so this item
+stays open as in run 009.
