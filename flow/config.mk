@@ -55,6 +55,7 @@ export MACRO_PLACE_HALO = 20 20
 export MACRO_CHANNEL = 180
 export TAPCELL_TCL = $(flow_dir)/rows.tcl
 export PDN_TCL = $(flow_dir)/pdn.tcl
+export POST_PDN_TCL = $(flow_dir)/pdn_hotspot.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60

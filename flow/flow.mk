@@ -38,7 +38,7 @@ grep -E '^(worst slack|tns)' $(2)/check.log
 endef
 
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/tracks.tcl flow/route_layers.tcl flow/pad_ring.tcl \
-  flow/scan_replace.tcl flow/macro_place.tcl flow/rows.tcl flow/pdn.tcl
+  flow/scan_replace.tcl flow/macro_place.tcl flow/rows.tcl flow/pdn.tcl flow/pdn_hotspot.tcl
 
 .PHONY: synth floorplan global-place place place-picture floorplan-check equivalence
 
