@@ -402,10 +402,12 @@ L10; L11 came from the sign-off tool's notes on the kit, read again before run 0
    * - L6
      - Global routing ended 3,163 tracks over the adjusted capacity.
      - medium
-     - Adjustments set to what the detailed router lost, and rail-to-stripe
-       stacks two cuts wide; a few single tracks stay over at the parent-table
-       SRAMs' east halo.
-     - runs 009 and 012
+     - Adjustments set to what the detailed router lost (0.2 on Metal2 and
+       Metal3 in run 009, 0.1 from the track fill read by
+       ``scripts/track_fill.py`` in run 015), rail-to-stripe stacks two cuts
+       wide, and no rail stacks under the two stripes at the parent-table
+       SRAMs' east end; global routing ends with no overflow.
+     - runs 009, 012 and 015
    * - L7
      - With the new parasitics the record-port leaf came out 0.5 ns late and
        the skew reached 0.631 ns.

@@ -170,7 +170,9 @@ at the fast corner and 0.406 ns at the slow one, within the 0.6 ns limit. At
 the slow corner it spans from 1.689 ns at the earliest flip-flop of the ring
 unit (``u_core.u_ring``) to 2.095 ns at the sampling time of the record SRAM
 ``u_core.rc1``. The full table is generated into "Clock arrival of core_clk"
-by ``make clock-arrival``.
+by ``make clock-arrival``; the copy in the repository is from run 015's newer
+layout (0.451 ns skew and 2.307 ns insertion at the slow corner), which is not
+a release.
 
 ``pix_clk`` and ``ring_clk`` are asynchronous to ``core_clk``. ``pix_clk`` may
 stop between frames. ``rec_clk`` stays low while the core is in reset.
@@ -378,8 +380,11 @@ after the run:
   2% of the period from the figure recorded from run 011 (0.452 ns against
   0.271 ns). The sign-off figures (``runs/signoff.csv``) were recorded again
   from run 012, and ``record`` passed in runs 013 and 014.
-* Global routing ends 8 single tracks over the adjusted capacity next to the
-  parent-table SRAMs; the detailed router routed it without a violation.
+* Run 015 (commit e3f3554) made a new layout on which global routing ends with
+  no track over the adjusted capacity (8 in runs 012 to 014). Its ``record``
+  check failed because the worst setup slack moved from +0.452 to +0.252 ns;
+  the figures were recorded afterwards. That layout is not a release: release
+  1.0 is still run 012's.
 
 The pad-to-lead bond and the I/O supply current are not given in the
 repository, as stated above.

@@ -27,3 +27,4 @@ run,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 012,sign-off (whole release),20242cf,0.452,0.0,0.014,8,0,1323650,release 1.0; all checks pass but the ring runs (simulator fault; failed under the release bars) and record (setup moved 0.18 ns); own checks pass; skew 0.406 ns slow
 013,sign-off (whole),ecb43d2,0.452,0.0,0.014,8,0,1323650,SIGNOFF OPEN: only the ring runs open (simulator fault); own checks pass
 014,sign-off (whole),a5e0136,0.452,0.0,0.014,8,0,1323650,SIGNOFF OPEN: only the ring runs open (simulator fault; retried with command version 1.6d); own checks pass with the strict antenna check (0 markers; rerun at ae03f86 after a path fault)
+015,sign-off (whole),e3f3554,0.252,0.0,0.119,0,0,1331458,SIGNOFF FAIL: record (setup moved from the recorded 0.452 ns; figures recorded after with --record) and the ring runs open (simulator fault); no global-route overflow; own checks pass

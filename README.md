@@ -18,47 +18,51 @@ records are in `runs/`.
 
 ## Status
 
-**Release 1.0 is commit 20242cf. It is not signed off.** The figures below come
-from run 012 (`runs/012_release.rst`), a `make signoff SIGNOFF_FLAGS=--release`
-from a clean clone of that commit, and from the own checks of the same run.
-The RTL was frozen at commit 04debc9 and changed once after that, to give the
-frame store's root look-up a register stage of its own (reason and figures in
-`runs/009_closure.rst`).
+**Release 1.0 is commit 20242cf. It is not signed off.** It was judged in run
+012 (`runs/012_release.rst`), a `make signoff SIGNOFF_FLAGS=--release` from a
+clean clone of that commit. The RTL was frozen at commit 04debc9 and changed
+once after that, to give the frame store's root look-up a register stage of its
+own (reason and figures in `runs/009_closure.rst`).
 
-    SIGNOFF FAIL llucmajor_trg (not signed off): 28 passed; failed: gatesim, record
+The newest layout is that of commit e3f3554, judged in run 015
+(`runs/015_no_overflow.rst`), a plain `make signoff` from a clean clone on
+2026-12-24 with version 1.6d of the sign-off command. It leaves out the rail
+stacks that crowded the parent-table SRAMs' east end and sets the Metal2 and
+Metal3 routing adjustments to the loss that the detailed router showed, and
+global routing now ends with no track over the adjusted capacity. The verdict:
 
-A plain `make signoff` of commit ecb43d2 (the same files with run 012's slack
-figures recorded) then gave the same layout and
-`SIGNOFF OPEN llucmajor_trg (not signed off): 29 passed; open: gatesim`, with
-every own check passing (`runs/013_signoff_open.rst`). Run 014
-(`runs/014_signoff_antenna.rst`), a plain `make signoff` of commit a5e0136 on
-2026-12-24 with version 1.6d of the sign-off command, gave the same layout and
-the same verdict; its new own check, the antenna rule with a diode counted only
-from the layer that joins it, gave 0 markers once its path fault was mended in
-commit ae03f86.
+    SIGNOFF FAIL llucmajor_trg (not signed off): 28 passed; failed: record; open: gatesim
 
-| target | limit | measured (run 012) | state |
-|---|---|---|---|
-| setup, every mode and corner, 5% OCV | >= 0 | +0.452 ns (func, slow) | met |
-| hold, every mode and corner | >= 0 | +0.014 ns (shift, fast) | met |
-| core clock insertion from the pad | 3.5 ns | 1.951 ns slow, 0.912 ns fast | met |
-| skew over flops and SRAM clock pins, SRAM internal delay counted | 0.6 ns | 0.406 ns slow, 0.156 ns fast | met |
-| hold buffers | under 8% of cell area | 0.69% (1,029 cells) | met |
-| static IR drop, each rail | 3% | 0.36% VDD, 0.32% VSS | met |
-| supply grid within the LEF's DC current limits | within | worst Metal1 rail at 18% of its limit | met |
-| DRC with seal ring and fill, LVS | clean | 0 markers, 0 faults | met |
-| signal wiring on Metal1 to Metal5 | no top-metal wire | 0 um on TopMetal1 and TopMetal2 | met |
-| die area | 6,600,000 to 6,760,000 um2 | 6,718,464 um2 (2,592 um square) | met |
-| throughput (`ops_per_frame`) | at least 27 | 27.00 | met |
-| trigger latency (`trigger_cycles`) | at most 22 | 16.82 | met |
-| coverage of lines and branches | 90% | 100% and 100% | met |
-| mutants caught | 85% and 70% | 93% (28 of 30) and 75% (15 of 20) | met |
-| gate-level runs on both netlists | pass | all but the ring run's test-mode phase | open (simulator fault) |
-| power at the workload (typical) | measured | 73.2 mW | |
-| logic cells | about 31,000 | 71,693 synthesized; the estimate left out the label table's look-ups | estimate corrected |
+`record` failed because the new layout moved the worst setup slack from the
+recorded +0.452 ns to +0.252 ns; the run's figures were then recorded with the
+command's `--record` and committed. Every own check of run 015 passed. The
+layout picture above and `doc/clock_arrival.rst` are from run 015's build.
+
+| target | limit | release 1.0 (run 012) | run 015 | state (run 015) |
+|---|---|---|---|---|
+| setup, every mode and corner, 5% OCV | >= 0 | +0.452 ns (func, slow) | +0.252 ns (func, slow) | met |
+| hold, every mode and corner | >= 0 | +0.014 ns (shift, fast) | +0.119 ns (shift, fast) | met |
+| core clock insertion from the pad | 3.5 ns | 1.951 ns slow, 0.912 ns fast | 2.307 ns slow, 0.999 ns fast | met |
+| skew over flops and SRAM clock pins, SRAM internal delay counted | 0.6 ns | 0.406 ns slow, 0.156 ns fast | 0.451 ns slow, 0.189 ns fast | met |
+| hold buffers | under 8% of cell area | 0.69% (1,029 cells) | 0.93% (1,356 cells) | met |
+| static IR drop, each rail | 3% | 0.36% VDD, 0.32% VSS | 0.36% VDD, 0.32% VSS | met |
+| supply grid within the LEF's DC current limits | within | worst Metal1 rail at 18% of its limit | worst Metal1 rail at 18% of its limit | met |
+| DRC with seal ring and fill, LVS | clean | 0 markers, 0 faults | 0 markers, 0 faults | met |
+| antenna rule with the diode counted from the joining layer (own check) | 0 markers | not run | 0 markers | met |
+| signal wiring on Metal1 to Metal5 | no top-metal wire | 0 um on TopMetal1 and TopMetal2 | 0 um on TopMetal1 and TopMetal2 | met |
+| global routing over the adjusted capacity | 0 tracks | 8 tracks | 0 tracks | met |
+| die area | 6,600,000 to 6,760,000 um2 | 6,718,464 um2 (2,592 um square) | 6,718,464 um2 | met |
+| throughput (`ops_per_frame`) | at least 27 | 27.00 | 27.00 | met |
+| trigger latency (`trigger_cycles`) | at most 22 | 16.82 | 16.82 | met |
+| coverage of lines and branches | 90% | 100% and 100% | 100% and 100% | met |
+| mutants caught | 85% and 70% | 93% (28 of 30) and 75% (15 of 20) | 93% and 75% | met |
+| gate-level runs on both netlists | pass | all but the ring run's test-mode phase | all but the ring run's test-mode phase | open (simulator fault) |
+| power at the workload (typical) | measured | 73.2 mW | 73.4 mW | |
+| logic cells | about 31,000 | 71,693 synthesized | 71,693 synthesized | estimate corrected: it left out the label table's look-ups |
 
 Closed since run 008: setup at the slow corner, shift-mode removal, DRC and LVS
-of the fill, global-route overflow from 3,163 tracks to 8, and the skew margin.
+of the fill, the skew margin, and global-route overflow (3,163 tracks in run
+008, 8 in runs 012 to 014, none in run 015).
 
 Open:
 
@@ -69,14 +73,13 @@ Open:
   two items stand in `signoff/pending` as a fault of the tool, and the own check
   `make ring-netlist` stands in for them and passes. Under the release bars a
   pending item counts as failed, so the chip cannot be signed off while the
-  tool has this fault. Tried again in run 014 with the command's version 1.6d:
-  the same failure.
-* `record` failed in run 012 because the new clock leaf moved the worst setup
-  path by 0.18 ns from run 011's recorded figure. The slack figures of run 012 were
-  recorded afterwards (`runs/signoff.csv`), and `record` passed in run 013.
-* Global routing still ends 5 to 8 single tracks over the adjusted capacity at
-  the east edge of the parent-table SRAMs (8 in runs 012 to 014); detailed
-  routing is clean. Zero is the aim and is not met.
+  tool has this fault. Tried again in runs 014 and 015 with the command's
+  version 1.6d: the same failure.
+* `record` failed in run 015, as it did in run 012, because the layout changed
+  the worst setup slack by more than 2% of the period. The new figures are
+  recorded in `runs/signoff.csv`; a whole run with them has not yet been made.
+* The new layout is not a release: release 1.0 (commit 20242cf) is still the
+  layout of run 012.
 
 ## Building and testing
 
