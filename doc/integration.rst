@@ -374,8 +374,8 @@ after the run:
   counts as failed, so ``gatesim`` failed. The own check ``ring-netlist``
   stands in for the two runs, and in run 012 it passed on both netlists from
   all three starts. Runs 013 and 014 gave the same layout and the same result;
-  run 014 used version 1.6d of the sign-off command, whose simulator is still
-  the one with this fault.
+  runs 014 to 016 used version 1.6d of the sign-off command, whose simulator
+  is still the one with this fault.
 * The ``record`` check failed only because the setup slack moved by more than
   2% of the period from the figure recorded from run 011 (0.452 ns against
   0.271 ns). The sign-off figures (``runs/signoff.csv``) were recorded again
@@ -383,8 +383,10 @@ after the run:
 * Run 015 (commit e3f3554) made a new layout on which global routing ends with
   no track over the adjusted capacity (8 in runs 012 to 014). Its ``record``
   check failed because the worst setup slack moved from +0.452 to +0.252 ns;
-  the figures were recorded afterwards. That layout is not a release: release
-  1.0 is still run 012's.
+  the figures were recorded afterwards, and run 016 (commit c27c1bc) gave the
+  same layout with SIGNOFF OPEN, only the two ring runs open. That layout is
+  not a release: release 1.0 is still run 012's, and every other figure of
+  these notes is from run 012.
 
 The pad-to-lead bond and the I/O supply current are not given in the
 repository, as stated above.

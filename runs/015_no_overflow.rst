@@ -75,13 +75,20 @@ on Metal2 and Metal3, detailed routing clean) it read:
 a full edge, not a wire off the tracks.) The detailed router used up to 93 and
 94% of the Metal2 and Metal3 tracks in the rows and all of them in the halos,
 where the track over the capacity lay, so the cut of 0.2 (80%) overstated the
-loss. A cut given only over the cell rows was tried on the same database: the
-router's region cut took far more than asked (Metal2 capacity 558,752 against
-926,743 with the layer cut) and changed Metal4's capacity too, with 9,335
-tracks over, so it was dropped. Both layers now get 0.1, the loss measured in
-the rows. Before the flow run the same database was routed globally with 0.1
-on Metal2 alone (2 tracks over, now on Metal3 at the same corner) and with 0.1
-on both (no overflow). The script was seen to fail on a DEF with no rows
+loss. A cut of 0.2 given only over the cell rows, with no layer cut on Metal2
+and Metal3, was tried twice on the same database (four threads, by hand). Over
+the 15 blocks that the rows form, global routing ended 330 tracks over, at the
+gcells where two blocks meet; over runs of whole gcells, one per gcell column
+for Metal2 and one per gcell row for Metal3, the router's region cut took far
+more than asked (Metal2 capacity 558,752 against 926,743 with the layer cut),
+changed Metal4's capacity too, and ended 9,335 tracks over. The cut per region
+was dropped. Both layers now get 0.1, the loss measured in
+the rows. Before the flow run, the clock-tree database of step 1 was routed
+globally on its own, with the flow's routing set-up and at four threads, where
+the layer cuts of step 1 gave 3 tracks over (the flow's stage at eight threads
+had given 1): 0.1 on Metal2 alone gave 2 tracks over, now on Metal3 at the same
+corner, and 0.1 on both gave none. These trials were run by hand from scratch
+scripts that are not in the repository. The script was seen to fail on a DEF with no rows
 (``track_fill: no cell rows``, exit 1).
 
 .. list-table:: Global and detailed routing of the flow, by step

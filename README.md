@@ -24,21 +24,23 @@ clean clone of that commit. The RTL was frozen at commit 04debc9 and changed
 once after that, to give the frame store's root look-up a register stage of its
 own (reason and figures in `runs/009_closure.rst`).
 
-The newest layout is that of commit e3f3554, judged in run 015
-(`runs/015_no_overflow.rst`), a plain `make signoff` from a clean clone on
-2026-12-24 with version 1.6d of the sign-off command. It leaves out the rail
-stacks that crowded the parent-table SRAMs' east end and sets the Metal2 and
-Metal3 routing adjustments to the loss that the detailed router showed, and
-global routing now ends with no track over the adjusted capacity. The verdict:
+The newest layout is that of commit e3f3554, first judged in run 015
+(`runs/015_no_overflow.rst`). It leaves out the rail stacks that crowded the
+parent-table SRAMs' east end and sets the Metal2 and Metal3 routing adjustments
+to the loss that the detailed router showed, and global routing now ends with
+no track over the adjusted capacity. Run 015 failed `record` only because the
+worst setup slack moved from the recorded +0.452 ns to +0.252 ns; its figures
+were recorded with the command's `--record`. Run 016 (`runs/016_signoff_open.rst`),
+a plain `make signoff` from a clean clone of commit c27c1bc on 2026-12-24 with
+version 1.6d of the sign-off command, gave the same layout and
 
-    SIGNOFF FAIL llucmajor_trg (not signed off): 28 passed; failed: record; open: gatesim
+    SIGNOFF OPEN llucmajor_trg (not signed off): 29 passed; open: gatesim
 
-`record` failed because the new layout moved the worst setup slack from the
-recorded +0.452 ns to +0.252 ns; the run's figures were then recorded with the
-command's `--record` and committed. Every own check of run 015 passed. The
-layout picture above and `doc/clock_arrival.rst` are from run 015's build.
+with every own check passing. The column "runs 015 and 016" below holds the
+figures of both runs, which made the same final DEF. The layout picture above and
+`doc/clock_arrival.rst` are from that layout. It is not a release.
 
-| target | limit | release 1.0 (run 012) | run 015 | state (run 015) |
+| target | limit | release 1.0 (run 012) | runs 015 and 016 | state (run 016) |
 |---|---|---|---|---|
 | setup, every mode and corner, 5% OCV | >= 0 | +0.452 ns (func, slow) | +0.252 ns (func, slow) | met |
 | hold, every mode and corner | >= 0 | +0.014 ns (shift, fast) | +0.119 ns (shift, fast) | met |
@@ -62,7 +64,10 @@ layout picture above and `doc/clock_arrival.rst` are from run 015's build.
 
 Closed since run 008: setup at the slow corner, shift-mode removal, DRC and LVS
 of the fill, the skew margin, and global-route overflow (3,163 tracks in run
-008, 8 in runs 012 to 014, none in run 015).
+008, 8 in runs 012 to 014, none in runs 015 and 016). `record` failed in runs
+012 and 015, each time because the new layout moved the worst setup slack by
+more than 2% of the period; the figures were recorded and it passed in runs
+013, 014 and 016.
 
 Open:
 
@@ -73,11 +78,8 @@ Open:
   two items stand in `signoff/pending` as a fault of the tool, and the own check
   `make ring-netlist` stands in for them and passes. Under the release bars a
   pending item counts as failed, so the chip cannot be signed off while the
-  tool has this fault. Tried again in runs 014 and 015 with the command's
+  tool has this fault. Tried again in runs 014, 015 and 016 with the command's
   version 1.6d: the same failure.
-* `record` failed in run 015, as it did in run 012, because the layout changed
-  the worst setup slack by more than 2% of the period. The new figures are
-  recorded in `runs/signoff.csv`; a whole run with them has not yet been made.
 * The new layout is not a release: release 1.0 (commit 20242cf) is still the
   layout of run 012.
 
