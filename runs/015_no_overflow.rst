@@ -45,7 +45,7 @@ Step 1, commit 7a87fef: ``flow/pdn_hotspot.tcl`` runs after the power grid and
 removes the rail stacks of the stripes within 10 um of that edge, from 120 um
 below the lower SRAM up to the upper one. The first try removed the vias only
 and left each stack's Metal3 patch behind; the grid check of the placed design
-then failed on 63 unconnected Metal3 shapes (PSM-0069 on VDD and VSS), so the
+then failed on 63 unconnected Metal3 shapes on VDD and VSS, so the
 script also removes a patch under 2 um that holds the centre of a removed via.
 
 .. code-block:: text
