@@ -10,8 +10,8 @@ scan test, power and the hand-off views. The pins and registers themselves are
 specified in the interface description (title "Llucmajor-TRG interface",
 section "Pins"), and the function in the specification.
 
-Figures name the run that made them. All of them come from run 012, the whole
-sign-off with the release bars of commit 20242cf (release 1.0). A figure that
+Figures name the run that made them. All of them come from run 017, the whole
+sign-off with the release bars of commit 1baf805 (release 1.1). A figure that
 the repository and the reports do not give is marked as not given, and a
 derived figure shows how it was derived.
 
@@ -121,25 +121,25 @@ sign-off use the I/O cells' characterization at 3.3 V typical (3.0 V slow, 3.6
 V fast), so IOVDD is taken as 3.3 V nominal. Every supply pad of one kind must
 be connected, because the grid and the pad ring were judged with all of them.
 
-The sign-off power run on the final netlist gave 73.2 mW at the typical corner
-on the testbench's sustained workload. Of that, 8.68 mW is in the pad cells
-and 64.5 mW in the core, which is the power that the static IR-drop run spread
-over the VDD grid. The core current is therefore 64.5 mW / 1.2 V = 53.7 mA,
+The sign-off power run on the final netlist gave 73.4 mW at the typical corner
+on the testbench's sustained workload. Of that, 8.67 mW is in the pad cells
+and 64.74 mW in the core, which is the power that the static IR-drop run spread
+over the VDD grid. The core current is therefore 64.74 mW / 1.2 V = 53.95 mA,
 returned on VSS. The IR-drop outputs give currents per grid segment and not per
 pad, so the split between the pads is not given. Spread evenly it is 6.7 mA
-per pad. The largest single grid current the solver reported is 8.71 mA on VDD
-and 9.69 mA on VSS. The static drop was 0.36% (4.33 mV) on VDD and 0.32% (3.85
+per pad. The largest single grid current the solver reported is 8.74 mA on VDD
+and 9.71 mA on VSS. The static drop was 0.36% (4.33 mV) on VDD and 0.32% (3.84
 mV) on VSS against 3%.
 
 ======================================  ==========  ======================================
 supply                                  pairs       current at the workload
 ======================================  ==========  ======================================
-VDD and VSS (core, SRAM array)          8           53.7 mA in all, 6.7 mA a pair on
-                                                    average (run 012 power and IR runs)
+VDD and VSS (core, SRAM array)          8           53.95 mA in all, 6.7 mA a pair on
+                                                    average (run 017 power and IR runs)
 IOVDD and IOVSS (pad cells and loads)   4           not given by the sign-off; see below
 ======================================  ==========  ======================================
 
-The sign-off does not split the 8.68 mW of the pad cells between the core and
+The sign-off does not split the 8.67 mW of the pad cells between the core and
 I/O supplies, so the I/O current is not measured. Its load part can be bounded
 from the board loads. With 10 pF on each output and IOVDD at 3.3 V, ``rec_clk``
 at 67.5 MHz draws 10 pF x 3.3 V x 67.5 MHz = 2.2 mA. Each of the ten record
@@ -164,15 +164,15 @@ ring_clk    10 MHz        board, lead 65                    ring sampled on risi
 
 ``core_clk`` enters at the south-west corner and is balanced across the whole
 core. From its pad the latest flip-flop or SRAM clock pin is reached after
-1.951 ns at the slow corner and 0.912 ns at the fast one (limit 3.5 ns). The
-skew over the flip-flops and the sampling times of the SRAM ports is 0.156 ns
-at the fast corner and 0.406 ns at the slow one, within the 0.6 ns limit. At
-the slow corner it spans from 1.689 ns at the earliest flip-flop of the ring
-unit (``u_core.u_ring``) to 2.095 ns at the sampling time of the record SRAM
-``u_core.rc1``. The full table is generated into "Clock arrival of core_clk"
-by ``make clock-arrival``; the copy in the repository is from run 015's newer
-layout (0.451 ns skew and 2.307 ns insertion at the slow corner), which is not
-a release.
+2.307 ns at the slow corner and 0.999 ns at the fast one (limit 3.5 ns). The
+skew over the flip-flops and the sampling times of the SRAM ports is 0.189 ns
+at the fast corner and 0.451 ns at the slow one, within the 0.6 ns limit. At
+the slow corner it spans from 1.940 ns at the earliest flip-flops of the record
+unit (``u_core.u_record``) to 2.390 ns at the sampling time of the parent-table
+SRAMs (``u_core.pt0``, ``u_core.pt1``) and the record SRAM ``u_core.rc2``. The
+full table is generated into "Clock arrival of core_clk" by ``make
+clock-arrival``; the copy in the repository was made from the same layout in
+run 015.
 
 ``pix_clk`` and ``ring_clk`` are asynchronous to ``core_clk``. ``pix_clk`` may
 stop between frames. ``rec_clk`` stays low while the core is in reset.
@@ -183,35 +183,35 @@ Port timing at the board
 The constraints budget every port from its own clock's edge at the chip's
 pads, with 10 pF on each output and a board driver like ``sg13g2_buf_4`` on
 each input. The table gives the budgets and what the final layout makes of
-them. The chip figures come from ``make views-check`` on the views of run 012's
+them. The chip figures come from ``make views-check`` on the views of run 017's
 layout (the flow's own extraction, pessimism removal off), worst over the pins
 of each port and over the corners.
 
 ============================================  ==============================  ====================================
-port                                          budget at the pads              chip, run 012 layout
+port                                          budget at the pads              chip, run 017 layout
 ============================================  ==============================  ====================================
-``pix_data``, ``pix_frame``                   change 1.0 ns to 4.0 ns after   setup slack 1.315 ns (slow), hold
-                                              ``pix_clk`` rises, captured on  slack 0.973 ns (typical) and 0.977
+``pix_data``, ``pix_frame``                   change 1.0 ns to 4.0 ns after   setup slack 1.106 ns (slow), hold
+                                              ``pix_clk`` rises, captured on  slack 1.085 ns (typical) and 1.065
                                               the next rising edge            ns (fast)
-``rec_data``, ``rec_valid``, ``rec_trigger``  change after ``rec_clk`` rises  change 3.04 to 5.64 ns after the
-                                              and are valid 6.0 ns before     ``rec_clk`` edge (slow), 1.70 to
-                                              the next rising edge, into 10   3.57 ns (typical), 1.02 to 2.42 ns
-                                              pF                              (fast), setup slack 1.78 ns, hold
-                                                                              slack 0.57 ns
-``ring_din``, ``ring_latch``                  change 0 ns to 45 ns after      setup slack 45.14 ns (slow), hold
-                                              ``ring_clk`` rises              slack 0.56 ns (fast)
-``ring_dout``                                 valid 50 ns after ``ring_clk``  changes 5.92 ns (fast) to 15.63 ns
+``rec_data``, ``rec_valid``, ``rec_trigger``  change after ``rec_clk`` rises  change 3.16 to 5.97 ns after the
+                                              and are valid 6.0 ns before     ``rec_clk`` edge (slow), 1.77 to
+                                              the next rising edge, into 10   3.77 ns (typical), 1.07 to 2.54 ns
+                                              pF                              (fast), setup slack 1.43 ns, hold
+                                                                              slack 0.62 ns
+``ring_din``, ``ring_latch``                  change 0 ns to 45 ns after      setup slack 44.77 ns (slow), hold
+                                              ``ring_clk`` rises              slack 0.70 ns (fast)
+``ring_dout``                                 valid 50 ns after ``ring_clk``  changes 6.05 ns (fast) to 15.98 ns
                                               rises, into 10 pF               (slow) after the ``ring_clk`` edge
 ============================================  ==============================  ====================================
 
 Each setup and hold slack already includes the constraints' clock uncertainty
 (3% of the period for setup, 50 ps for hold) and the 5% on-chip variation. The
-pixel inputs can therefore arrive up to 4.0 + 1.315 = 5.315 ns after the
-``pix_clk`` edge at the pad, and must not change before 0.027 ns after the edge
-(1.0 - 0.973 ns). The board samples the record outputs on the rising edge of
-``rec_clk`` that follows the edge they changed after, so the board has 14.815 -
-5.643 = 9.172 ns of setup and 1.02 ns of hold, less its own trace skew between
-``rec_clk`` and the data. ``rst_n`` has no board budget: its path to the reset
+pixel inputs can therefore arrive up to 4.0 + 1.106 = 5.106 ns after the
+``pix_clk`` edge at the pad, and may change as early as 0.065 ns before the
+edge (1.0 - 1.065 ns). The board samples the record outputs on the rising edge
+of ``rec_clk`` that follows the edge they changed after, so the board has
+14.815 - 5.969 = 8.846 ns of setup and 1.07 ns of hold, less its own trace skew
+between ``rec_clk`` and the data. ``rst_n`` has no board budget: its path to the reset
 synchronizers is held to one core period.
 
 Resets
@@ -280,7 +280,7 @@ chain  scan in (lead)      scan out (lead)      flip-flops   lockup latches
 =====  ==================  ===================  ===========  ==============
 
 The lengths and latches are those that the own scan-shift check traced and
-shifted on run 012's final netlist (9,096 flip-flops, no wrong bit). Each chain
+shifted on run 017's final netlist (9,096 flip-flops, no wrong bit). Each chain
 starts on a flip-flop of the pixel tree. Where a chain passes from one clock
 tree into another, a lockup latch follows the last flip-flop of the first tree
 and is open while that flip-flop's clock is low.
@@ -305,20 +305,22 @@ it never reads a word that has not been written since reset.
 Power
 -----
 
-The sign-off power run gave 73.2 mW at the typical corner (1.2 V, 25 C) on the
+The sign-off power run gave 73.4 mW at the typical corner (1.2 V, 25 C) on the
 testbench's sustained workload, against the specification's estimate of about
 90 mW. It splits as follows.
 
 =====================  =========  =====================  =========
 by kind                mW         by group               mW
 =====================  =========  =====================  =========
-internal               54.46      sequential             41.05
-switching              18.69      clock                  16.63
-leakage                0.02       pad cells              8.68
+internal               54.69      sequential             41.05
+switching              18.70      clock                  16.87
+leakage                0.02       pad cells              8.67
                                   SRAM macros            4.75
                                   combinational          2.06
-total                  73.17      total                  73.17
+total                  73.41      total                  73.41
 =====================  =========  =====================  =========
+
+Each figure is rounded to 0.01 mW, so the groups add to 73.40.
 
 No power figure is given at the slow or fast corner, nor for the scan test.
 
@@ -350,7 +352,7 @@ model with the chip's LEF into a netlist that holds the chip alone, and
 compares every port figure above (setup and hold slack at each input, arrival,
 slack and delay after ``rec_clk`` at each output) with a flat run of the final
 netlist, its SPEF and the working-mode constraints at the same corner. It
-fails on a difference of more than 25 ps. On run 012's views the largest
+fails on a difference of more than 25 ps. On run 017's views the largest
 difference was 12 ps. The model cannot see that a record register and
 ``rec_clk`` share their clock path, so both runs of the check leave pessimism
 removal off. Its path from ``rst_n`` is not compared, because that constraint
@@ -359,11 +361,12 @@ ignores clock latency, which the model's arcs hold inside.
 Open items
 ----------
 
-The chip is not signed off. Run 012 ended in SIGNOFF FAIL, with 28 groups
-passed and ``gatesim`` and ``record`` failed. Setup, hold, recovery and removal
-passed in both modes at every corner, as did DRC, LVS, the static IR drop and
-every own check, the clock arrival check included. These items stood open
-after the run:
+The chip is not signed off. Run 017, the sign-off of release 1.1 under the
+release bars, ended in SIGNOFF FAIL, with 29 groups passed and ``gatesim``
+failed. Setup, hold, recovery and removal passed in both modes at every
+corner, as did DRC, LVS, the static IR drop, ``record`` and every own check,
+the clock arrival check and the strict antenna check included. These items
+stood open after the run:
 
 * The test-mode ring runs of the testbench fail on the synthesized and the
   final netlists, because every ring response reads zero. This is a fault of
@@ -372,21 +375,17 @@ after the run:
   time zero, so the ring and core resets never release in test mode. Both runs
   are listed in ``signoff/pending``. Under the release bars a pending item
   counts as failed, so ``gatesim`` failed. The own check ``ring-netlist``
-  stands in for the two runs, and in run 012 it passed on both netlists from
-  all three starts. Runs 013 and 014 gave the same layout and the same result;
-  runs 014 to 016 used version 1.6d of the sign-off command, whose simulator
-  is still the one with this fault.
-* The ``record`` check failed only because the setup slack moved by more than
-  2% of the period from the figure recorded from run 011 (0.452 ns against
-  0.271 ns). The sign-off figures (``runs/signoff.csv``) were recorded again
-  from run 012, and ``record`` passed in runs 013 and 014.
-* Run 015 (commit e3f3554) made a new layout on which global routing ends with
-  no track over the adjusted capacity (8 in runs 012 to 014). Its ``record``
-  check failed because the worst setup slack moved from +0.452 to +0.252 ns;
-  the figures were recorded afterwards, and run 016 (commit c27c1bc) gave the
-  same layout with SIGNOFF OPEN, only the two ring runs open. That layout is
-  not a release: release 1.0 is still run 012's, and every other figure of
-  these notes is from run 012.
+  stands in for the two runs, and in run 017 it passed on both netlists from
+  all three starts. Runs 014 to 017 used version 1.6d of the sign-off
+  command, whose simulator is still the one with this fault.
+* No gate-level run with cell delays was made, and the kit's extra DRC rules
+  were not run, since the sign-off command leaves them out at a release of over
+  10,000 cells.
+
+Release 1.0 (commit 20242cf, run 012) had an earlier layout, whose global
+routing ended 8 tracks over the adjusted capacity; release 1.1 has the layout
+of runs 015 to 017, with none over. Its figures in these notes replace those
+of release 1.0.
 
 The pad-to-lead bond and the I/O supply current are not given in the
 repository, as stated above.

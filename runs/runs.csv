@@ -29,3 +29,4 @@ run,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 014,sign-off (whole),a5e0136,0.452,0.0,0.014,8,0,1323650,SIGNOFF OPEN: only the ring runs open (simulator fault; retried with command version 1.6d); own checks pass with the strict antenna check (0 markers; rerun at ae03f86 after a path fault)
 015,sign-off (whole),e3f3554,0.252,0.0,0.119,0,0,1331458,SIGNOFF FAIL: record (setup moved from the recorded 0.452 ns; figures recorded after with --record) and the ring runs open (simulator fault); no global-route overflow; own checks pass
 016,sign-off (whole),c27c1bc,0.252,0.0,0.119,0,0,1331458,SIGNOFF OPEN: only the ring runs open (simulator fault); layout of run 015 (same final DEF); record passes; own checks pass
+017,sign-off (whole release),1baf805,0.252,0.0,0.119,0,0,1331458,release 1.1; layout of runs 015 and 016 (same final DEF); all checks pass but the ring runs (simulator fault; failed under the release bars); record passes; own checks pass

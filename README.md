@@ -18,29 +18,33 @@ records are in `runs/`.
 
 ## Status
 
-**Release 1.0 is commit 20242cf. It is not signed off.** It was judged in run
-012 (`runs/012_release.rst`), a `make signoff SIGNOFF_FLAGS=--release` from a
-clean clone of that commit. The RTL was frozen at commit 04debc9 and changed
+**Release 1.1 is commit 1baf805. It is not signed off.** It was judged in run
+017 (`runs/017_release.rst`), a `make signoff SIGNOFF_FLAGS=--release` from a
+clean clone of that commit on 2026-12-24 with version 1.6d of the sign-off
+command, which gave
+
+    SIGNOFF FAIL llucmajor_trg (not signed off): 29 passed; failed: gatesim
+
+Every check of the command but the two test-mode ring runs passed, and so did
+every own check. The two ring runs stand in `signoff/pending` as a fault of
+the command's simulator, and under the release bars a pending item counts as
+failed. The figures below and in `doc/integration.rst` are run 017's, at
+commit 1baf805.
+
+Release 1.1 has the layout first made in run 015 (`runs/015_no_overflow.rst`,
+commit e3f3554). It leaves out the rail stacks that crowded the parent-table
+SRAMs' east end and sets the Metal2 and Metal3 routing adjustments to the loss
+that the detailed router showed, and global routing ends with no track over
+the adjusted capacity. Run 016 (`runs/016_signoff_open.rst`, commit c27c1bc),
+a plain `make signoff` that made the same final DEF, ended in SIGNOFF OPEN with
+only the ring runs open. Release 1.0 (commit 20242cf, run 012,
+`runs/012_release.rst`) is the earlier layout, with 8 tracks over the adjusted
+capacity at global routing. The RTL was frozen at commit 04debc9 and changed
 once after that, to give the frame store's root look-up a register stage of its
-own (reason and figures in `runs/009_closure.rst`).
+own (reason and figures in `runs/009_closure.rst`). The layout picture above
+and `doc/clock_arrival.rst` are from release 1.1's layout.
 
-The newest layout is that of commit e3f3554, first judged in run 015
-(`runs/015_no_overflow.rst`). It leaves out the rail stacks that crowded the
-parent-table SRAMs' east end and sets the Metal2 and Metal3 routing adjustments
-to the loss that the detailed router showed, and global routing now ends with
-no track over the adjusted capacity. Run 015 failed `record` only because the
-worst setup slack moved from the recorded +0.452 ns to +0.252 ns; its figures
-were recorded with the command's `--record`. Run 016 (`runs/016_signoff_open.rst`),
-a plain `make signoff` from a clean clone of commit c27c1bc on 2026-12-24 with
-version 1.6d of the sign-off command, gave the same layout and
-
-    SIGNOFF OPEN llucmajor_trg (not signed off): 29 passed; open: gatesim
-
-with every own check passing. The column "runs 015 and 016" below holds the
-figures of both runs, which made the same final DEF. The layout picture above and
-`doc/clock_arrival.rst` are from that layout. It is not a release.
-
-| target | limit | release 1.0 (run 012) | runs 015 and 016 | state (run 016) |
+| target | limit | release 1.0 (run 012) | release 1.1 (run 017) | state (run 017) |
 |---|---|---|---|---|
 | setup, every mode and corner, 5% OCV | >= 0 | +0.452 ns (func, slow) | +0.252 ns (func, slow) | met |
 | hold, every mode and corner | >= 0 | +0.014 ns (shift, fast) | +0.119 ns (shift, fast) | met |
@@ -64,10 +68,10 @@ figures of both runs, which made the same final DEF. The layout picture above an
 
 Closed since run 008: setup at the slow corner, shift-mode removal, DRC and LVS
 of the fill, the skew margin, and global-route overflow (3,163 tracks in run
-008, 8 in runs 012 to 014, none in runs 015 and 016). `record` failed in runs
+008, 8 in runs 012 to 014, none in runs 015 to 017). `record` failed in runs
 012 and 015, each time because the new layout moved the worst setup slack by
 more than 2% of the period; the figures were recorded and it passed in runs
-013, 014 and 016.
+013, 014, 016 and 017.
 
 Open:
 
@@ -78,10 +82,11 @@ Open:
   two items stand in `signoff/pending` as a fault of the tool, and the own check
   `make ring-netlist` stands in for them and passes. Under the release bars a
   pending item counts as failed, so the chip cannot be signed off while the
-  tool has this fault. Tried again in runs 014, 015 and 016 with the command's
-  version 1.6d: the same failure.
-* The new layout is not a release: release 1.0 (commit 20242cf) is still the
-  layout of run 012.
+  tool has this fault. Tried again in runs 014 to 017 and once with
+  `--only gatesim` on run 016's build, with the command's version 1.6d: the
+  same failure each time.
+* No gate-level run with cell delays was made, and the kit's extra DRC rules
+  were not run (the command leaves them out at a release of over 10,000 cells).
 
 ## Building and testing
 
