@@ -346,8 +346,16 @@ file                             contents
 ===============================  ===============================================
 
 The timing models are written from the working-mode constraints with the
-clock tree in place. They carry no on-chip variation of their own, so the
-board's timing run applies its derates to them. ``make views-check`` reads each
+clock tree in place, each corner in a session of its own with only that
+corner's libraries loaded, since with several corners loaded a model takes
+the slow corner's clock-to-output at the fast one too. In run 017's views the
+clock-to-output from ``core_clk`` to ``rec_data[0]`` at the smallest load of
+the tables is 9.748 ns slow, 6.029 ns typical and 4.101 ns fast. The
+constraints give every input the board's driving cell; run 018 wrote the slow
+and fast models again without it, and every number equalled run 017's to the
+last printed digit, so the models' arcs do not count the driver. They carry no
+on-chip variation of their own, so the board's timing run applies its derates
+to them. ``make views-check`` reads each
 model with the chip's LEF into a netlist that holds the chip alone, and
 compares every port figure above (setup and hold slack at each input, arrival,
 slack and delay after ``rec_clk`` at each output) with a flat run of the final
@@ -376,8 +384,9 @@ stood open after the run:
   are listed in ``signoff/pending``. Under the release bars a pending item
   counts as failed, so ``gatesim`` failed. The own check ``ring-netlist``
   stands in for the two runs, and in run 017 it passed on both netlists from
-  all three starts. Runs 014 to 017 used version 1.6d of the sign-off
-  command, whose simulator is still the one with this fault.
+  all three starts. Runs 014 to 018 used version 1.6d of the sign-off
+  command, whose simulator is still the one with this fault; run 018 tried the
+  two runs once more, with the same failure.
 * No gate-level run with cell delays was made, and the kit's extra DRC rules
   were not run, since the sign-off command leaves them out at a release of over
   10,000 cells.

@@ -29,7 +29,8 @@ Every check of the command but the two test-mode ring runs passed, and so did
 every own check. The two ring runs stand in `signoff/pending` as a fault of
 the command's simulator, and under the release bars a pending item counts as
 failed. The figures below and in `doc/integration.rst` are run 017's, at
-commit 1baf805.
+commit 1baf805; the notes also give run 018's check of the timing models,
+made on that build.
 
 Release 1.1 has the layout first made in run 015 (`runs/015_no_overflow.rst`,
 commit e3f3554). It leaves out the rail stacks that crowded the parent-table
@@ -82,9 +83,10 @@ Open:
   two items stand in `signoff/pending` as a fault of the tool, and the own check
   `make ring-netlist` stands in for them and passes. Under the release bars a
   pending item counts as failed, so the chip cannot be signed off while the
-  tool has this fault. Tried again in runs 014 to 017 and once with
-  `--only gatesim` on run 016's build, with the command's version 1.6d: the
-  same failure each time.
+  tool has this fault. Tried again in runs 014 to 017 and in two runs of
+  `--only gatesim`, on run 016's build and, in run 018
+  (`runs/018_retry_and_views_probe.rst`), on run 017's, with the command's
+  version 1.6d: the same failure each time.
 * No gate-level run with cell delays was made, and the kit's extra DRC rules
   were not run (the command leaves them out at a release of over 10,000 cells).
 
