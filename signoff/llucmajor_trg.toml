@@ -6,10 +6,11 @@ design = "design.json"
 [vars]
 layout = "build/flow"
 
-# The kit's extra DRC rules run on one core and take over an hour at this size; as at a
-# release of a design over 10,000 cells, the main rules and the density rules run.
+# The kit's extra DRC rules run too, beside its main and density rules, on every run but a
+# release (the command leaves them out at a release of over 10,000 cells). They run on one
+# core and take over an hour at this size.
 [decks]
-extra_rules = false
+extra_rules = true
 
 [files]
 synth = "$layout/results/ihp-sg13g2/llucmajor_trg/base/1_2_yosys.v"
