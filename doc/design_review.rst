@@ -192,8 +192,8 @@ Second round
 Review of the revised plan
 --------------------------
 
-The changes that answer S1 to S6 were reviewed in the same way, by a reviewer
-who read only the requirements and the revised specification. The two protocol
+The changes that answer S1 to S6 were reviewed in the same way, from the
+requirements and the revised specification alone. The two protocol
 models (``make model``) then ran the protocol at four labels and found the
 cases marked M.
 
@@ -299,8 +299,8 @@ Review of the frame-store register stage
 ----------------------------------------
 
 The register stage after the root look-up (five-word ring, words read five
-columns ahead) was reviewed by a reviewer who read only the requirements, the
-specification and the interface description.
+columns ahead) was reviewed from the requirements, the specification and the
+interface description alone.
 
 .. list-table::
    :header-rows: 1

@@ -89,6 +89,12 @@ Open:
   version 1.6d: the same failure each time.
 * No gate-level run with cell delays was made, and the kit's extra DRC rules
   were not run (the command leaves them out at a release of over 10,000 cells).
+* Two findings of the design review (`doc/design_review.rst`, review of the revised plan)
+  stand open as limits of the design, stated in the specification: T6, a burst
+  of four isolated runs a column right after reset can empty the eight-label
+  prefetch buffer, so that runs a few columns later are dropped and counted in
+  LABELS_EXHAUSTED; and T7, the track test sees only the two ends of the long
+  axis, so arrival frames 1, 2, 2, 2, 1 along it pass.
 
 ## Building and testing
 
