@@ -387,9 +387,11 @@ stood open after the run:
   all three starts. Runs 014 to 018 used version 1.6d of the sign-off
   command, whose simulator is still the one with this fault; run 018 tried the
   two runs once more, with the same failure.
-* No gate-level run with cell delays was made, and the kit's extra DRC rules
-  were not run, since the sign-off command leaves them out at a release of over
-  10,000 cells.
+* No gate-level run with cell delays was made.
+* The sign-off command leaves the kit's extra DRC rules out at a release of over
+  10,000 cells, so run 017 did not run them. Run 019 ran them on release 1.1's
+  layout with ``--only drc``: no marker, beside the Pad.fR markers where a
+  bond pad meets its I/O cell, which the command notes and does not count.
 
 Release 1.0 (commit 20242cf, run 012) had an earlier layout, whose global
 routing ended 8 tracks over the adjusted capacity; release 1.1 has the layout

@@ -31,3 +31,4 @@ run,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 016,sign-off (whole),c27c1bc,0.252,0.0,0.119,0,0,1331458,SIGNOFF OPEN: only the ring runs open (simulator fault); layout of run 015 (same final DEF); record passes; own checks pass
 017,sign-off (whole release),1baf805,0.252,0.0,0.119,0,0,1331458,release 1.1; layout of runs 015 and 016 (same final DEF); all checks pass but the ring runs (simulator fault; failed under the release bars); record passes; own checks pass
 018,retry (--only gatesim) and view probe,1baf805,,,,,,,the ring runs under the sign-off command failed again (simulator fault); the slow and fast timing models written without the board driving cell equal run 017's within 0.00001 ns
+019,sign-off (--only drc with the extra rules),d124896,,,,,0,,the kit's extra DRC rules on release 1.1's layout (build of run 017): no marker; 869 Pad.fR markers inside the pads noted and not counted as in run 017

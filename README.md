@@ -55,6 +55,7 @@ and `doc/clock_arrival.rst` are from release 1.1's layout.
 | static IR drop, each rail | 3% | 0.36% VDD, 0.32% VSS | 0.36% VDD, 0.32% VSS | met |
 | supply grid within the LEF's DC current limits | within | worst Metal1 rail at 18% of its limit | worst Metal1 rail at 18% of its limit | met |
 | DRC with seal ring and fill, LVS | clean | 0 markers, 0 faults | 0 markers, 0 faults | met |
+| the kit's extra DRC rules (left out at a release) | clean | not run | 0 markers (run 019, `--only drc`) | met |
 | antenna rule with the diode counted from the joining layer (own check) | 0 markers | not run | 0 markers | met |
 | signal wiring on Metal1 to Metal5 | no top-metal wire | 0 um on TopMetal1 and TopMetal2 | 0 um on TopMetal1 and TopMetal2 | met |
 | global routing over the adjusted capacity | 0 tracks | 8 tracks | 0 tracks | met |
@@ -87,8 +88,13 @@ Open:
   `--only gatesim`, on run 016's build and, in run 018
   (`runs/018_retry_and_views_probe.rst`), on run 017's, with the command's
   version 1.6d: the same failure each time.
-* No gate-level run with cell delays was made, and the kit's extra DRC rules
-  were not run (the command leaves them out at a release of over 10,000 cells).
+* No gate-level run with cell delays was made.
+* The kit's extra DRC rules are left out of a release run of over 10,000 cells
+  by the command, so run 017 did not run them. Run 019
+  (`runs/019_extra_drc_rules.rst`) ran them with `--only drc` on release 1.1's
+  layout, at commit d124896, which turns them on for every run but a release:
+  no marker (beside the Pad.fR markers inside the pads, which the command does
+  not count, as in run 017).
 * Two findings of the design review (`doc/design_review.rst`, review of the revised plan)
   stand open as limits of the design, stated in the specification: T6, a burst
   of four isolated runs a column right after reset can empty the eight-label
@@ -113,7 +119,8 @@ and views, then the sign-off command and the own checks; `SIGNOFF_FLAGS=--releas
 applies the release bars), `make own-checks` (clock arrival, hold buffers,
 current density, scan shift, the views against the flat layout, the ring
 run on both netlists, and the strict antenna check with its test; about 30
-minutes more after the sign-off command's 48) and `make model` (the two protocol models, outside CI).
+minutes more after the sign-off command's 48 in run 017, a release run; a plain
+run also runs the kit's extra DRC rules, which took 58 minutes in run 019) and `make model` (the two protocol models, outside CI).
 
 The tools that the project needs, beyond the IHP SG13G2 kit and
 OpenROAD-flow-scripts, are the installed sign-off command `signoff`, Verilator,
