@@ -1237,8 +1237,15 @@
   task automatic test_mode_phase();
     int on_tag;
     logic [15:0] answer;
+    real working_period;
 
-    // enter under rst_n, released away from a core edge
+    // enter under rst_n, released away from a core edge; core_clk takes the test period
+    working_period = core_period;
+    if (test_period > 0.0) begin
+      @(posedge core_clk);
+      port_free_until = 1.0e18;
+      core_period = test_period;
+    end
     @(posedge core_clk);
     pixel_period = core_period;
     pixel_phase = $realtime - 0.5;
@@ -1288,6 +1295,7 @@
       begin
         #(1.0);
         test_mode = 1'b0;
+        core_period = working_period;
         ring_period = 100.0;
         ring_next_edge = ring_phase + $ceil(($realtime + 60.0 - ring_phase) / 100.0) * 100.0;
       end

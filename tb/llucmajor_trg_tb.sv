@@ -106,13 +106,14 @@ module llucmajor_trg_tb;
 
   // The two phases of core_clk are rounded to whole picoseconds apart, so that their sum is the
   // period itself and not a rounded half period twice. A held clock stays low on its own grid.
+  // A new period takes effect at the next low phase.
   bit core_clock_held = 0;
 
   initial begin
     real high;
     void'($value$plusargs("period_ns=%f", core_period));
-    high = $floor(core_period * 500.0) / 1000.0;
     forever begin
+      high = $floor(core_period * 500.0) / 1000.0;
       #(core_period - high);
       if (!core_clock_held)
         core_clk = 1'b1;
@@ -383,6 +384,17 @@ module llucmajor_trg_tb;
   // Nothing at the record port is judged before the first reset, since gate-level runs
   // start from random register contents.
   real port_free_until = 1.0e18;
+  // core_clk period in the test-mode phase of the ring run; by default the working period.
+  // A run with cell and wire delays sets the tester's 40 ns with +test_period_ns=40.
+  real test_period = 0.0;
+  initial
+    void'($value$plusargs("test_period_ns=%f", test_period));
+  // The record port is judged in a core reset from this long after rst_n falls: the time that
+  // the reset takes to reach the pins. A run with cell and wire delays sets it with
+  // +reset_settle_ns=N.
+  real reset_settle_ns = 0.5;
+  initial
+    void'($value$plusargs("reset_settle_ns=%f", reset_settle_ns));
   bit port_held = 0;
   real change_times [$];
   real worst_latency = 0.0;
@@ -401,8 +413,23 @@ module llucmajor_trg_tb;
     last_rec_rise = $realtime;
   end
 
-  always @(rec_valid or rec_trigger or rec_data)
-    change_times.push_back($realtime);
+  // In a run with cell and wire delays the record outputs follow rec_clk at the pins by the
+  // chip's clock-to-output time. +record_change_ns=N lets them change up to N ns after a rising
+  // edge of rec_clk; by default they must change on the edge itself, as in a run without delays.
+  real record_change_ns = 0.0;
+  initial
+    void'($value$plusargs("record_change_ns=%f", record_change_ns));
+
+  always @(rec_valid or rec_trigger or rec_data) begin
+    if (record_change_ns > 0.0) begin
+      if (($realtime < last_rec_rise || $realtime > last_rec_rise + record_change_ns) && $realtime > port_free_until
+          && rst_n)
+        report_error($sformatf("record port changed at %0.3f ns, %0.3f ns after the last rising edge of rec_clk",
+                               $realtime, $realtime - last_rec_rise));
+    end else begin
+      change_times.push_back($realtime);
+    end
+  end
 
   always @(negedge rec_clk) begin
     foreach (change_times[i])

@@ -103,7 +103,7 @@ class bench_runs;
     free_run_until = 1.0e18;
     rst_n = 1'b0;
     model.in_reset = 1;
-    port_free_until = $realtime + 0.5;
+    port_free_until = $realtime + reset_settle_ns;
     enter_core_reset();
     control_value = CONTROL_DEFAULT;
     model.trigger_enable = 1;
