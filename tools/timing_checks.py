@@ -1,0 +1,225 @@
+#!/usr/bin/env python3
+"""Judgement of one gate-level run with delays (tools/timing_sim.sh).
+
+The run passes when all of these hold:
+
+* the simulator exited 0, and the bench printed exactly one BENCH line, BENCH PASS;
+* the simulator's SDF summary line is there and shows every cell matched, every IOPATH and every
+  timing check applied, no parse error and no skipped construct, and exactly as many
+  INTERCONNECT entries left unresolved as the SDF has entries whose load is not an instance of
+  the netlist (antenna diodes and bond pads, which the layout has and the netlist does not);
+  every instance annotated but the SRAMs, each of which keeps its two BIST clock paths at the
+  model's default (those clocks are tied off);
+* every row of the timing-check report is read, their number equals the simulator's count, and
+  every row is one of
+  - a check before the bench first releases rst_n (--start-ns): registers start at 0 while the
+    clocks run and the reset spreads;
+  - a setup or hold check on the first stage (``sample``) of a synchronizer, ``u_*_sync.sample``,
+    whose input comes from another clock domain by design;
+  - a recovery or removal check on a stage of a reset synchronizer, ``u_*_sync.stages[N]``,
+    whose reset is released asynchronously by design.
+Anything else fails, and the first rows of each kind are printed.
+
+usage: timing_checks.py --log RUN.log --exit CODE --report CHECKS.txt --sdf CHECKS.sdf
+                        --netlist NETLIST.v --start-ns T --srams N
+"""
+import argparse
+import re
+import sys
+from collections import Counter
+
+HEADER = ['t', 'instance', 'cell', 'check', 't_ref', 't_event', 'limit', 'short_by']
+SYNC_SAMPLE = re.compile(r'\.u_\w+_sync\.sample(\[\d+\])?\$')
+RESET_STAGE = re.compile(r'\.u_\w+_sync\.stages\[\d+\]\$')
+DATA_CHECKS = {'$setup', '$hold', '$setuphold'}
+RESET_CHECKS = {'$recovery', '$removal', '$recrem'}
+
+
+def fail(faults, text):
+    faults.append(text)
+
+
+def summary_figures(line, faults):
+    """Figures of the simulator's SDF summary line."""
+    patterns = {
+        'cells': r'cells (\d+)/(\d+) matched \((\d+) not found, (\d+) CELLTYPE mismatch\)',
+        'iopath': r'IOPATH (\d+) \((\d+) applied\)',
+        'interconnect': r'INTERCONNECT/PORT (\d+) \((\d+) applied, (\d+) unresolved\)',
+        'checks': r'TIMINGCHECK (\d+) \((\d+) applied\)',
+        'skipped': r'skipped constructs (\d+)',
+        'parse': r'parse errors (\d+)',
+        'coverage': r'coverage: (\d+) of (\d+) annotatable instances fully annotated '
+                    r'\((\d+) partial, (\d+) not, (\d+) path rows at default\)',
+    }
+    figures = {}
+    for name, pattern in patterns.items():
+        match = re.search(pattern, line)
+        if not match:
+            fail(faults, f'the SDF summary has no {name} figures')
+            continue
+        figures[name] = [int(group) for group in match.groups()]
+    return figures
+
+
+def netlist_instances(path):
+    """Instance name to cell name."""
+    names = {}
+    pattern = re.compile(r'^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(')
+    with open(path) as stream:
+        for line in stream:
+            match = pattern.match(line)
+            if match and match.group(1) not in ('module', 'input', 'output', 'inout', 'wire'):
+                names[match.group(2).lstrip('\\')] = match.group(1)
+    return names
+
+
+def sdf_unresolvable(path, instances):
+    """INTERCONNECT entries whose load is not an instance of the netlist or is a bond pad, which has
+    no timing, and those whose load is a port of the chip (outside the annotated scope, so neither
+    applied nor unresolved)."""
+    count = ports = 0
+    entry = re.compile(r'^\s*\(INTERCONNECT\s+(\S+)\s+(\S+)\s')
+    with open(path) as stream:
+        for line in stream:
+            match = entry.match(line)
+            if not match:
+                continue
+            load = match.group(2)
+            if '.' not in load.replace('\\.', ''):
+                ports += 1
+                continue
+            name = re.split(r'(?<!\\)\.', load)[0] if '\\' in load else load.rsplit('.', 1)[0]
+            name = name.replace('\\', '')
+            if instances.get(name, 'bondpad_70x70') == 'bondpad_70x70':
+                count += 1
+    return count, ports
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('--log', required=True)
+    parser.add_argument('--exit', type=int, required=True)
+    parser.add_argument('--report', required=True)
+    parser.add_argument('--sdf', required=True)
+    parser.add_argument('--netlist', required=True)
+    parser.add_argument('--start-ns', type=float, required=True)
+    parser.add_argument('--srams', type=int, required=True)
+    args = parser.parse_args()
+    faults = []
+
+    try:
+        log = open(args.log).read().splitlines()
+    except OSError as error:
+        print(f'TSIM FAIL: no log: {error}')
+        return 1
+
+    # The bench's verdict
+    if args.exit != 0:
+        fail(faults, f'the simulator exited {args.exit}')
+    bench = [line for line in log if line.startswith('BENCH ')]
+    if len(bench) != 1 or bench[0].strip() != 'BENCH PASS':
+        fail(faults, f'the bench printed {bench[:3] or "no BENCH line"}')
+    errors = [line for line in log if line.startswith('ERROR') or ': error:' in line]
+    for line in errors[:10]:
+        fail(faults, f'log: {line.strip()}')
+    figures_line = [line for line in log if line.startswith('FIGURE ')]
+
+    # The annotation
+    sdf_lines = [line for line in log if line.startswith('[sdf]')]
+    if len(sdf_lines) != 1:
+        fail(faults, f'{len(sdf_lines)} SDF summary lines in the log, not 1')
+        figures = {}
+    else:
+        figures = summary_figures(sdf_lines[0], faults)
+    instances = netlist_instances(args.netlist)
+    if not instances:
+        fail(faults, 'no instance read from the netlist')
+    if 'cells' in figures:
+        matched, total, missing, mismatched = figures['cells']
+        if matched != total or missing or mismatched:
+            fail(faults, f'cells matched {matched} of {total}, {missing} not found, {mismatched} mismatched')
+    for name in ('iopath', 'checks'):
+        if name in figures and figures[name][0] != figures[name][1]:
+            fail(faults, f'{name}: {figures[name][1]} of {figures[name][0]} applied')
+    if 'interconnect' in figures:
+        total, applied, unresolved = figures['interconnect']
+        expected, ports = sdf_unresolvable(args.sdf, instances)
+        if unresolved != expected or applied + unresolved + ports != total:
+            fail(faults, f'INTERCONNECT: {unresolved} unresolved, {expected} expected (loads not in the '
+                         f'netlist or bond pads), {applied} applied of {total}, {ports} into the chip\'s ports')
+    for name in ('skipped', 'parse'):
+        if name in figures and figures[name][0] != 0:
+            fail(faults, f'{name}: {figures[name][0]}')
+    if 'coverage' in figures:
+        full, annotatable, partial, bare, default_rows = figures['coverage']
+        if bare or partial != args.srams or default_rows != 2 * args.srams or full + partial != annotatable:
+            fail(faults, f'annotation coverage: {full} of {annotatable} full, {partial} partial, {bare} not, '
+                         f'{default_rows} path rows at default (expected {args.srams} partial SRAMs with '
+                         f'{2 * args.srams} BIST clock paths at default)')
+
+    # The timing checks
+    count_lines = [line for line in log if line.startswith('[tchk]')]
+    count = None
+    if len(count_lines) != 1:
+        fail(faults, f'{len(count_lines)} timing-check summary lines in the log, not 1')
+    else:
+        match = re.search(r'(\d+) violation\(s\)', count_lines[0])
+        if not match:
+            fail(faults, f'unparsed timing-check summary: {count_lines[0].strip()}')
+        else:
+            count = int(match.group(1))
+    kinds = Counter()
+    examples = {}
+    rows = 0
+    try:
+        with open(args.report) as stream:
+            header = stream.readline().rstrip('\n').split('\t')
+            if header != HEADER:
+                fail(faults, f'the timing-check report has the header {header}')
+            for number, line in enumerate(stream, start=2):
+                fields = line.rstrip('\n').split('\t')
+                if len(fields) != len(HEADER):
+                    fail(faults, f'report line {number} unparsed: {line.strip()}')
+                    continue
+                try:
+                    time_ns = int(fields[0]) / 1000.0
+                except ValueError:
+                    fail(faults, f'report line {number} unparsed: {line.strip()}')
+                    continue
+                rows += 1
+                instance, check = fields[1], fields[3]
+                if time_ns < args.start_ns:
+                    kind = 'before the first release of rst_n'
+                elif check in DATA_CHECKS and SYNC_SAMPLE.search(instance):
+                    kind = 'synchronizer first stage'
+                elif check in RESET_CHECKS and RESET_STAGE.search(instance):
+                    kind = 'reset synchronizer release'
+                else:
+                    kind = 'outside the synchronizers'
+                    if kinds[kind] < 20:
+                        fail(faults, f'{check} at {time_ns:.3f} ns on {instance}, short by {fields[7]} ps')
+                kinds[kind] += 1
+                examples.setdefault(kind, f'{check} at {time_ns:.3f} ns on {instance}')
+    except OSError as error:
+        fail(faults, f'no timing-check report: {error}')
+    if count is not None and count != rows:
+        fail(faults, f'the report has {rows} rows, the simulator counted {count}')
+    if kinds['outside the synchronizers'] > 20:
+        fail(faults, f'{kinds["outside the synchronizers"]} violations outside the synchronizers in all')
+
+    for line in figures_line:
+        print(line)
+    for kind, number in sorted(kinds.items()):
+        print(f'TSIM checks {kind}: {number} (first: {examples[kind]})')
+    if faults:
+        for fault in faults:
+            print(f'TSIM fault: {fault}')
+        print(f'TSIM FAIL: {len(faults)} faults')
+        return 1
+    print(f'TSIM PASS: BENCH PASS, {rows} timing-check violations, none outside the synchronizers after '
+          f'{args.start_ns:g} ns')
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
