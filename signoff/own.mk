@@ -26,10 +26,10 @@ OWN_FAST_LIBS = $(OWN_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
   $(OWN_KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib $(SRAM_FAST_LIBS)
 
 .PHONY: own-checks clock-arrival hold-buffers current-density scan-shift views-check ring-netlist \
-  antenna-test antenna-strict
+  antenna-test antenna-strict timing-sim timing-sim-test
 
 own-checks: clock-arrival hold-buffers current-density scan-shift views-check ring-netlist antenna-test \
-  antenna-strict
+  antenna-strict timing-sim-test timing-sim
 
 # Clock arrival at every SRAM pin and flop group, one corner a session, merged into a document
 # The measurement exits with an error only when it cannot measure; figures over a limit are
@@ -148,3 +148,57 @@ antenna-test: scripts/antenna_strict/antenna_strict.sh scripts/antenna_strict/co
 
 antenna-strict: $(OWN_GDS) scripts/antenna_strict/antenna_strict.sh scripts/antenna_strict/count_markers.py
 	scripts/antenna_strict/antenna_strict.sh $(OWN_GDS) llucmajor_trg $(OWN_OUT)/antenna_strict $(OWN_ANTENNA_THREADS)
+
+# Gate-level runs of the workload and of the ring run on the final netlist with the cell and wire
+# delays of the final layout: each at the slow corner with the longest delays and at the fast
+# corner with the shortest, a corner pair side by side at four threads each.
+# tools/timing_sim.sh runs and judges each one.
+OWN_TSIM = $(OWN_OUT)/timing_sim
+# The bench's first rst_n pulse starts at 1 ns and lasts 300 ns.
+OWN_TSIM_START_NS = 301
+# The record outputs may change up to two core periods less the board's 6.0 ns setup after a
+# rising edge of rec_clk at the pins (interface: valid 6.0 ns before the next rising edge). The
+# record port is judged in a core reset from 30 ns after rst_n falls: the reset reaches the pins
+# through its buffer tree, the output registers' clear, their hold delay chains and the pads.
+# The ring run's test-mode phase runs core_clk at the tester's 40 ns (integration notes, scan
+# test), where the inputs change within 10 ns after an edge as the tester drives them.
+OWN_TSIM_ARGS = +period_ns=7.407 +record_change_ns=8.814 +reset_settle_ns=30 +test_period_ns=40
+OWN_TSIM_TESTS = workload ring
+
+# SDF of corner $(1) from Liberty files $(2) and parasitics $(3)
+define timing_sdf
+rm -f $(OWN_TSIM)/$(1).sdf
+SDF_LEFS='$(OWN_LEFS)' SDF_LIBS='$(2)' SDF_DEF=$(OWN_DEF) SDF_SPEF=$(3) SDF_SDC=$(OWN_SDC_FUNC) \
+SDF_OUT=$(abspath $(OWN_TSIM))/$(1).sdf $(call own_layout_check,tools/timing_sdf.tcl,$(OWN_TSIM)/sdf_$(1).log)
+endef
+
+$(OWN_TSIM)/slow.sdf: $(OWN_DEF) $(OWN_SPEF_SLOW) $(OWN_SDC_FUNC) tools/timing_sdf.tcl
+	mkdir -p $(OWN_TSIM)
+	$(call timing_sdf,slow,$(OWN_SLOW_LIBS),$(OWN_SPEF_SLOW))
+
+$(OWN_TSIM)/fast.sdf: $(OWN_DEF) $(OWN_SPEF_FAST) $(OWN_SDC_FUNC) tools/timing_sdf.tcl
+	mkdir -p $(OWN_TSIM)
+	$(call timing_sdf,fast,$(OWN_FAST_LIBS),$(OWN_SPEF_FAST))
+
+timing-sim: $(OWN_NETLIST) $(OWN_TSIM)/slow.sdf $(OWN_TSIM)/fast.sdf tools/timing_sim.sh tools/timing_checks.py \
+  scripts/timing_sim/prepare_sdf.py
+	status=0; for test in $(OWN_TSIM_TESTS); do \
+	  TSIM_START_NS=$(OWN_TSIM_START_NS) tools/timing_sim.sh $(OWN_NETLIST) $(OWN_TSIM)/slow.sdf max \
+	    $(OWN_TSIM)/$$test-slow $$test $(OWN_TSIM_ARGS) > $(OWN_TSIM)/$$test-slow.txt 2>&1 & slow=$$!; \
+	  TSIM_START_NS=$(OWN_TSIM_START_NS) tools/timing_sim.sh $(OWN_NETLIST) $(OWN_TSIM)/fast.sdf min \
+	    $(OWN_TSIM)/$$test-fast $$test $(OWN_TSIM_ARGS) > $(OWN_TSIM)/$$test-fast.txt 2>&1 & fast=$$!; \
+	  wait $$slow || status=1; wait $$fast || status=1; \
+	  echo "== $$test, slow corner, longest delays"; cat $(OWN_TSIM)/$$test-slow.txt; \
+	  echo "== $$test, fast corner, shortest delays"; cat $(OWN_TSIM)/$$test-fast.txt; \
+	done; exit $$status
+
+# The judgement must fail on a run that misses timing: the slow corner with a 5 ns core clock,
+# ended at 30 us, must show violations outside the synchronizers.
+timing-sim-test: $(OWN_NETLIST) $(OWN_TSIM)/slow.sdf tools/timing_sim.sh tools/timing_checks.py \
+  scripts/timing_sim/prepare_sdf.py
+	if TSIM_START_NS=$(OWN_TSIM_START_NS) TSIM_STOP_NS=30000 tools/timing_sim.sh $(OWN_NETLIST) $(OWN_TSIM)/slow.sdf \
+	  max $(OWN_TSIM)/test workload +period_ns=5.0 +record_change_ns=4.0 +reset_settle_ns=30 \
+	  > $(OWN_TSIM)/test.txt 2>&1; then \
+	  cat $(OWN_TSIM)/test.txt; echo "TSIM TEST FAIL: the run with a 5 ns clock passed"; exit 1; fi
+	grep -m 3 -E '^TSIM fault: \$$[a-z]+ at .* on llucmajor_trg_tb' $(OWN_TSIM)/test.txt
+	@echo "TSIM TEST PASS: the judgement fails the run with a 5 ns clock on its timing checks"
