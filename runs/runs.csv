@@ -32,3 +32,4 @@ run,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 017,sign-off (whole release),1baf805,0.252,0.0,0.119,0,0,1331458,release 1.1; layout of runs 015 and 016 (same final DEF); all checks pass but the ring runs (simulator fault; failed under the release bars); record passes; own checks pass
 018,retry (--only gatesim) and view probe,1baf805,,,,,,,the ring runs under the sign-off command failed again (simulator fault); the slow and fast timing models written without the board driving cell equal run 017's within 0.00001 ns
 019,sign-off (--only drc with the extra rules),d124896,,,,,0,,the kit's extra DRC rules on release 1.1's layout (build of run 017): no marker; 869 Pad.fR markers inside the pads noted and not counted as in run 017
+020,sign-off (whole),ec2ebd4,0.252,0.0,0.119,0,0,1331458,SIGNOFF OPEN on a new machine from a clean clone: same final DEF as runs 015 to 017; only the ring runs open (simulator fault; tried again); first whole run with the kit's extra DRC rules (no marker); own checks pass
