@@ -246,7 +246,9 @@ nothing:
   ``pix_clk`` edges after ``rst_n`` rises is taken.
 * core: ``rec_valid`` and ``rec_trigger`` are low, ``rec_data`` is zero and
   ``rec_clk`` stays low. A record in mid-transfer is lost, and the next record
-  after the reset starts with byte 0.
+  after the reset starts with byte 0. The reset reaches the record pins through
+  its buffer tree, the output registers and their hold delay chains: in a trial
+  of run 021 at the slow corner the pins settled 21.2 ns after ``rst_n`` fell.
 * ring: the shift register neither shifts nor latches. The ring leaves reset two
   ``ring_clk`` edges after ``rst_n`` rises, and those edges do not shift. The
   first response after reset reads as zero.
@@ -386,8 +388,14 @@ stood open after the run:
   stands in for the two runs, and in run 017 it passed on both netlists from
   all three starts. Runs 014 to 018 used version 1.6d of the sign-off
   command, whose simulator is still the one with this fault; run 018 tried the
-  two runs once more, with the same failure.
-* No gate-level run with cell delays was made.
+  two runs once more, and so did run 020, a whole run on a new machine, with
+  the same failure. In run 021 the ring run, test-mode phase included, passed
+  on the final netlist with the layout's delays in the four-state simulator.
+* Gate-level runs with the final layout's delays cover the workload and the
+  ring run only (run 021, ``make timing-sim``): both pass at the slow corner
+  with the longest delays and at the fast corner with the shortest, the ring
+  run's test-mode phase at the tester's 40 ns clock included. The bench's other
+  runs and the scan shift have been simulated without delays only.
 * The sign-off command leaves the kit's extra DRC rules out at a release of over
   10,000 cells, so run 017 did not run them. Run 019 ran them on release 1.1's
   layout with ``--only drc``: no marker, beside the Pad.fR markers where a

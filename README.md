@@ -29,8 +29,16 @@ Every check of the command but the two test-mode ring runs passed, and so did
 every own check. The two ring runs stand in `signoff/pending` as a fault of
 the command's simulator, and under the release bars a pending item counts as
 failed. The figures below and in `doc/integration.rst` are run 017's, at
-commit 1baf805; the notes also give run 018's check of the timing models,
-made on that build.
+commit 1baf805, but for the rows that name runs 019 and 021; the notes also
+give run 018's check of the timing models, made on that build.
+
+Run 020 (`runs/020_signoff_new_machine.rst`, commit ec2ebd4), a plain
+`make signoff` from a clean clone on a new machine, rebuilt the same final DEF
+and gave the same figures, with SIGNOFF OPEN and only the ring runs open; it
+was the first whole run with the kit's extra DRC rules, which found nothing.
+Run 021 (`runs/021_timing_sim.rst`, commit f6ad0a6) made the first gate-level
+runs with the layout's delays on run 020's build: the workload and the ring
+run, test-mode phase included, pass at the slow and fast corners.
 
 Release 1.1 has the layout first made in run 015 (`runs/015_no_overflow.rst`,
 commit e3f3554). It leaves out the rail stacks that crowded the parent-table
@@ -65,6 +73,7 @@ and `doc/clock_arrival.rst` are from release 1.1's layout.
 | coverage of lines and branches | 90% | 100% and 100% | 100% and 100% | met |
 | mutants caught | 85% and 70% | 93% (28 of 30) and 75% (15 of 20) | 93% and 75% | met |
 | gate-level runs on both netlists | pass | all but the ring run's test-mode phase | all but the ring run's test-mode phase | open (simulator fault) |
+| gate-level runs with the final layout's delays, workload and ring run (own check) | pass | not run | pass at slow and fast (run 021) | met |
 | power at the workload (typical) | measured | 73.2 mW | 73.4 mW | |
 | logic cells | about 31,000 | 71,693 synthesized | 71,693 synthesized | estimate corrected: it left out the label table's look-ups |
 
@@ -84,11 +93,15 @@ Open:
   two items stand in `signoff/pending` as a fault of the tool, and the own check
   `make ring-netlist` stands in for them and passes. Under the release bars a
   pending item counts as failed, so the chip cannot be signed off while the
-  tool has this fault. Tried again in runs 014 to 017 and in two runs of
+  tool has this fault. Tried again in runs 014 to 017 and 020 and in two runs of
   `--only gatesim`, on run 016's build and, in run 018
   (`runs/018_retry_and_views_probe.rst`), on run 017's, with the command's
-  version 1.6d: the same failure each time.
-* No gate-level run with cell delays was made.
+  version 1.6d: the same failure each time. The own check `make timing-sim`
+  passes the ring run, test-mode phase included, on the final netlist with the
+  layout's delays at both corners (run 021).
+* Gate-level runs with the final layout's delays cover two of the bench's ten
+  runs, the workload and the ring run (run 021, `make timing-sim`); the other
+  eight, and the scan shift, have been run without delays only.
 * The kit's extra DRC rules are left out of a release run of over 10,000 cells
   by the command, so run 017 did not run them. Run 019
   (`runs/019_extra_drc_rules.rst`) ran them with `--only drc` on release 1.1's
@@ -118,9 +131,10 @@ about 8 minutes). Other targets: `make bench`, `make place`, `make gds`,
 and views, then the sign-off command and the own checks; `SIGNOFF_FLAGS=--release`
 applies the release bars), `make own-checks` (clock arrival, hold buffers,
 current density, scan shift, the views against the flat layout, the ring
-run on both netlists, and the strict antenna check with its test; about 30
-minutes more after the sign-off command's 48 in run 017, a release run; a plain
-run also runs the kit's extra DRC rules, which took 58 minutes in run 019) and `make model` (the two protocol models, outside CI).
+run on both netlists, the strict antenna check with its test, and the
+workload and ring run with the layout's delays with their test; about 40
+minutes after the sign-off command, whose DRC with the kit's extra rules took
+77 minutes in run 020, a plain run, and 22 without them in run 017, a release run) and `make model` (the two protocol models, outside CI).
 
 The tools that the project needs, beyond the IHP SG13G2 kit and
 OpenROAD-flow-scripts, are the installed sign-off command `signoff`, Verilator,
