@@ -394,8 +394,11 @@ stood open after the run:
 * Gate-level runs with the final layout's delays cover the workload and the
   ring run only (run 021, ``make timing-sim``): both pass at the slow corner
   with the longest delays and at the fast corner with the shortest, the ring
-  run's test-mode phase at the tester's 40 ns clock included. The bench's other
-  runs and the scan shift have been simulated without delays only.
+  run's test-mode phase at the tester's 40 ns clock included. A probe of the
+  other eight runs (run 022) gave BENCH PASS at both corners, with timing-check
+  violations outside the synchronizers in the resets run (at reset assertion at
+  the slow corner; not explained at the fast corner) and one in the framing run,
+  which stay open. The scan shift has been simulated without delays only.
 * The sign-off command leaves the kit's extra DRC rules out at a release of over
   10,000 cells, so run 017 did not run them. Run 019 ran them on release 1.1's
   layout with ``--only drc``: no marker, beside the Pad.fR markers where a

@@ -99,9 +99,14 @@ Open:
   version 1.6d: the same failure each time. The own check `make timing-sim`
   passes the ring run, test-mode phase included, on the final netlist with the
   layout's delays at both corners (run 021).
-* Gate-level runs with the final layout's delays cover two of the bench's ten
-  runs, the workload and the ring run (run 021, `make timing-sim`); the other
-  eight, and the scan shift, have been run without delays only.
+* Gate-level runs with the final layout's delays: `make timing-sim` covers two
+  of the bench's ten runs, the workload and the ring run (run 021). A probe ran
+  the other eight (run 022, `runs/022_timing_sim_other_runs.rst`): all give
+  BENCH PASS at both corners, but the resets run shows timing-check violations
+  outside the synchronizers (943 at the slow corner, each within 11 ns of a
+  reset assertion; 238 at the fast corner, not explained) and the framing run
+  one at the slow corner (a FIFO clock gate, not examined), so they are not in
+  the check. The scan shift has been simulated without delays only.
 * The kit's extra DRC rules are left out of a release run of over 10,000 cells
   by the command, so run 017 did not run them. Run 019
   (`runs/019_extra_drc_rules.rst`) ran them with `--only drc` on release 1.1's
