@@ -112,7 +112,8 @@ Open:
   (`runs/019_extra_drc_rules.rst`) ran them with `--only drc` on release 1.1's
   layout, at commit d124896, which turns them on for every run but a release:
   no marker (beside the Pad.fR markers inside the pads, which the command does
-  not count, as in run 017).
+  not count, as in run 017). Run 020, a whole plain run of the same layout, ran
+  them too, with the same result.
 * Two findings of the design review (`doc/design_review.rst`, review of the revised plan)
   stand open as limits of the design, stated in the specification: T6, a burst
   of four isolated runs a column right after reset can empty the eight-label
