@@ -41,8 +41,11 @@ timing-sim``; ``framing`` at the slow corner and ``resets`` at both fail it.
   assertion, so these fail it.
 * ``resets``, fast corner: 238 violations. Set against the slow run's reset
   times, 133 lie within 20 ns of an assertion and the rest do not; the bench's
-  reset times follow the chip's answers, so they differ between the corners,
-  and no dump was made at the fast corner. Not explained.
+  reset times follow the chip's answers, so they differ between the corners.
+  The same dump at the fast corner was tried twice and ended both times at its
+  time limit (15 and 25 minutes; with the dump the simulator ran far slower,
+  and the slow-corner dump run had taken about half an hour against two
+  minutes without it). Not explained.
 * ``framing``, slow corner: one setup violation at 286,484.131 ns on the clock
   gate ``u_core.u_pixel.u_fifo.g_word[3].u_clock_gate.u_gate`` of the FIFO's
   write side. Not examined.
