@@ -17,13 +17,25 @@ The run passes when all of these hold:
   - a setup or hold check on the first stage (``sample``) of a synchronizer, ``u_*_sync.sample``,
     whose input comes from another clock domain by design;
   - a recovery or removal check on a stage of a reset synchronizer, ``u_*_sync.stages[N]``,
-    whose reset is released asynchronously by design.
-Anything else fails, and the first rows of each kind are printed.
+    whose reset is released asynchronously by design;
+  - a setup or hold check, on any register, clock gate or SRAM pin, within --window-ns after a
+    reset is asserted (``TSIM event: reset asserted`` from scripts/timing_sim/events.v): the
+    clear reaches the registers while their clocks run, and the outputs of the cleared registers
+    reach data inputs at any time in that stretch. The specification (section Resets) clears the
+    registers from the assertion on, and reads no SRAM word written before a reset: the frame
+    store only through the slot-valid vector, which a reset clears (section Frame store), a parent
+    word only for a label that a link made CHILD after it (section Label table), and a record only
+    for a root that a fresh run wrote after it (section Record unit). The kit's SRAM models report
+    a missed check and do not act on it, so the bench cannot show this; the specification does.
+The monitor's start line must stand exactly once, and each of its event lines must be read.
+Anything else fails, and the first rows of each kind are printed, with the number of rows that
+each reset assertion allowed.
 
 usage: timing_checks.py --log RUN.log --exit CODE --report CHECKS.txt --sdf CHECKS.sdf
-                        --netlist NETLIST.v --start-ns T --srams N
+                        --netlist NETLIST.v --start-ns T --srams N --window-ns W
 """
 import argparse
+import bisect
 import re
 import sys
 from collections import Counter
@@ -37,6 +49,15 @@ RESET_CHECKS = {'$recovery', '$removal', '$recrem'}
 
 def fail(faults, text):
     faults.append(text)
+
+
+def reset_window(times, time_ns, window_ns):
+    """Index of the latest reset assertion at or before time_ns, if within window_ns of it."""
+    index = bisect.bisect_right(times, time_ns) - 1
+    if index >= 0 and time_ns - times[index] <= window_ns:
+        return index
+    return None
+
 
 
 def summary_figures(line, faults):
@@ -59,6 +80,25 @@ def summary_figures(line, faults):
             continue
         figures[name] = [int(group) for group in match.groups()]
     return figures
+
+
+def monitor_events(log, faults):
+    """Reset assertions (time, cause) from the log."""
+    starts = [line for line in log if line.startswith('TSIM events:')]
+    if len(starts) != 1 or starts[0].strip() != 'TSIM events: monitor on':
+        fail(faults, f'{len(starts)} monitor start lines in the log, not one "TSIM events: monitor on"')
+    resets = []
+    pattern = re.compile(r'TSIM event: reset asserted at (\d+\.\d+) ns by (.+)$')
+    for line in log:
+        if not line.startswith('TSIM event:'):
+            continue
+        match = pattern.match(line.rstrip())
+        if match:
+            resets.append((float(match.group(1)), match.group(2)))
+        else:
+            fail(faults, f'monitor line unparsed: {line.rstrip()}')
+    resets.sort()
+    return resets
 
 
 def netlist_instances(path):
@@ -104,6 +144,7 @@ def main():
     parser.add_argument('--netlist', required=True)
     parser.add_argument('--start-ns', type=float, required=True)
     parser.add_argument('--srams', type=int, required=True)
+    parser.add_argument('--window-ns', type=float, required=True)
     args = parser.parse_args()
     faults = []
 
@@ -157,6 +198,11 @@ def main():
                          f'{default_rows} path rows at default (expected {args.srams} partial SRAMs with '
                          f'{2 * args.srams} BIST clock paths at default)')
 
+    # The monitor's events
+    resets = monitor_events(log, faults)
+    reset_times = [time for time, _ in resets]
+    allowed_by = Counter()
+
     # The timing checks
     count_lines = [line for line in log if line.startswith('[tchk]')]
     count = None
@@ -194,6 +240,10 @@ def main():
                     kind = 'synchronizer first stage'
                 elif check in RESET_CHECKS and RESET_STAGE.search(instance):
                     kind = 'reset synchronizer release'
+                elif check in DATA_CHECKS and reset_window(reset_times, time_ns, args.window_ns) is not None:
+                    kind = 'after a reset assertion'
+                    index = reset_window(reset_times, time_ns, args.window_ns)
+                    allowed_by[(resets[index][0], f'reset asserted at {resets[index][0]:.3f} ns by {resets[index][1]}')] += 1
                 else:
                     kind = 'outside the synchronizers'
                     if kinds[kind] < 20:
@@ -211,13 +261,16 @@ def main():
         print(line)
     for kind, number in sorted(kinds.items()):
         print(f'TSIM checks {kind}: {number} (first: {examples[kind]})')
+    print(f'TSIM events: {len(resets)} reset assertions')
+    for (_, window), number in sorted(allowed_by.items()):
+        print(f'TSIM allowed {number}: {window}')
     if faults:
         for fault in faults:
             print(f'TSIM fault: {fault}')
         print(f'TSIM FAIL: {len(faults)} faults')
         return 1
     print(f'TSIM PASS: BENCH PASS, {rows} timing-check violations, none outside the synchronizers after '
-          f'{args.start_ns:g} ns')
+          f'{args.start_ns:g} ns but within {args.window_ns:g} ns after a reset assertion')
     return 0
 
 
