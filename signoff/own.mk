@@ -149,10 +149,12 @@ antenna-test: scripts/antenna_strict/antenna_strict.sh scripts/antenna_strict/co
 antenna-strict: $(OWN_GDS) scripts/antenna_strict/antenna_strict.sh scripts/antenna_strict/count_markers.py
 	scripts/antenna_strict/antenna_strict.sh $(OWN_GDS) llucmajor_trg $(OWN_OUT)/antenna_strict $(OWN_ANTENNA_THREADS)
 
-# Gate-level runs of the workload and of the ring run on the final netlist with the cell and wire
-# delays of the final layout: each at the slow corner with the longest delays and at the fast
-# corner with the shortest, a corner pair side by side at four threads each.
-# tools/timing_sim.sh runs and judges each one.
+# Gate-level runs of the bench on the final netlist with the cell and wire delays of the final
+# layout: each run at the slow corner with the longest delays and at the fast corner with the
+# shortest, three at a time at four threads each. tools/timing_sim.sh runs and judges each one.
+# Every run of the bench is here but the second resets run, which differs from the first only in
+# the simulator's random start and seed: the resets run draws no random number, and here every
+# register starts at 0 (run 023 gave the two the same log).
 OWN_TSIM = $(OWN_OUT)/timing_sim
 # The bench's first rst_n pulse starts at 1 ns and lasts 300 ns.
 OWN_TSIM_START_NS = 301
@@ -163,7 +165,16 @@ OWN_TSIM_START_NS = 301
 # The ring run's test-mode phase runs core_clk at the tester's 40 ns (integration notes, scan
 # test), where the inputs change within 10 ns after an edge as the tester drives them.
 OWN_TSIM_ARGS = +period_ns=7.407 +record_change_ns=8.814 +reset_settle_ns=30 +test_period_ns=40
-OWN_TSIM_TESTS = workload ring
+OWN_TSIM_TESTS = workload ring shower+seed=1 shower+seed=2 directed overload+seed=3 framing reuse resets
+OWN_TSIM_JOBS = 3
+# The judgement allows setup and hold misses for 30 ns after a reset is asserted: rst_n reaches
+# every reset synchronizer within 7.407 ns (its maximum delay in the working-mode constraints), a
+# synchronizer's output reaches every register of its domain within about one period of the
+# domain's clock, 10 ns at most (recovery checks), and a cleared register's output reaches every
+# data input within one period, 10 ns at most (setup checks): 27.4 ns, rounded up. This is an
+# estimate from the constraints, not a bound that a tool proved. Run 023 read the last such miss
+# 10.8 ns after an assertion.
+OWN_TSIM_WINDOW_NS = 30
 
 # SDF of corner $(1) from Liberty files $(2) and parasitics $(3)
 define timing_sdf
@@ -180,23 +191,20 @@ $(OWN_TSIM)/fast.sdf: $(OWN_DEF) $(OWN_SPEF_FAST) $(OWN_SDC_FUNC) tools/timing_s
 	mkdir -p $(OWN_TSIM)
 	$(call timing_sdf,fast,$(OWN_FAST_LIBS),$(OWN_SPEF_FAST))
 
-timing-sim: $(OWN_NETLIST) $(OWN_TSIM)/slow.sdf $(OWN_TSIM)/fast.sdf tools/timing_sim.sh tools/timing_checks.py \
-  scripts/timing_sim/prepare_sdf.py
-	status=0; for test in $(OWN_TSIM_TESTS); do \
-	  TSIM_START_NS=$(OWN_TSIM_START_NS) tools/timing_sim.sh $(OWN_NETLIST) $(OWN_TSIM)/slow.sdf max \
-	    $(OWN_TSIM)/$$test-slow $$test $(OWN_TSIM_ARGS) > $(OWN_TSIM)/$$test-slow.txt 2>&1 & slow=$$!; \
-	  TSIM_START_NS=$(OWN_TSIM_START_NS) tools/timing_sim.sh $(OWN_NETLIST) $(OWN_TSIM)/fast.sdf min \
-	    $(OWN_TSIM)/$$test-fast $$test $(OWN_TSIM_ARGS) > $(OWN_TSIM)/$$test-fast.txt 2>&1 & fast=$$!; \
-	  wait $$slow || status=1; wait $$fast || status=1; \
-	  echo "== $$test, slow corner, longest delays"; cat $(OWN_TSIM)/$$test-slow.txt; \
-	  echo "== $$test, fast corner, shortest delays"; cat $(OWN_TSIM)/$$test-fast.txt; \
-	done; exit $$status
+OWN_TSIM_SCRIPTS = tools/timing_sim.sh tools/timing_checks.py scripts/timing_sim/prepare_sdf.py \
+  scripts/timing_sim/events.v scripts/timing_sim/bondpad.v scripts/timing_sim/run_all.sh
+
+timing-sim: $(OWN_NETLIST) $(OWN_TSIM)/slow.sdf $(OWN_TSIM)/fast.sdf $(OWN_TSIM_SCRIPTS)
+	TSIM_START_NS=$(OWN_TSIM_START_NS) TSIM_WINDOW_NS=$(OWN_TSIM_WINDOW_NS) TSIM_ARGS='$(OWN_TSIM_ARGS)' \
+	  scripts/timing_sim/run_all.sh $(OWN_NETLIST) $(OWN_TSIM) $(OWN_TSIM)/runs $(OWN_TSIM_JOBS) $(OWN_TSIM_TESTS)
 
 # The judgement must fail on a run that misses timing: the slow corner with a 5 ns core clock,
 # ended at 30 us, must show violations outside the synchronizers.
-timing-sim-test: $(OWN_NETLIST) $(OWN_TSIM)/slow.sdf tools/timing_sim.sh tools/timing_checks.py \
-  scripts/timing_sim/prepare_sdf.py
-	if TSIM_START_NS=$(OWN_TSIM_START_NS) TSIM_STOP_NS=30000 tools/timing_sim.sh $(OWN_NETLIST) $(OWN_TSIM)/slow.sdf \
+# The reset-assertion rule is tested on made-up inputs: a miss 10 ns after an assertion passes, one
+# 31 ns after it fails, as do a recovery miss in the window and a log without the event monitor.
+timing-sim-test: $(OWN_NETLIST) $(OWN_TSIM)/slow.sdf $(OWN_TSIM_SCRIPTS) scripts/timing_sim/judge_test.py
+	python3 scripts/timing_sim/judge_test.py $(OWN_TSIM)/judge_test
+	if TSIM_START_NS=$(OWN_TSIM_START_NS) TSIM_WINDOW_NS=$(OWN_TSIM_WINDOW_NS) TSIM_STOP_NS=30000 tools/timing_sim.sh $(OWN_NETLIST) $(OWN_TSIM)/slow.sdf \
 	  max $(OWN_TSIM)/test workload +period_ns=5.0 +record_change_ns=4.0 +reset_settle_ns=30 \
 	  > $(OWN_TSIM)/test.txt 2>&1; then \
 	  cat $(OWN_TSIM)/test.txt; echo "TSIM TEST FAIL: the run with a 5 ns clock passed"; exit 1; fi
