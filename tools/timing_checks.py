@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
-"""Judgement of one gate-level run with delays (tools/timing_sim.sh).
+"""Judgement of one gate-level run with delays (tools/timing_sim.sh, tools/timing_scan.sh).
 
 The run passes when all of these hold:
 
-* the simulator exited 0, and the bench printed exactly one BENCH line, BENCH PASS;
+* the simulator exited 0, and the bench printed exactly one line that starts with its verdict word
+  (--verdict: BENCH for the testbench, SCAN for the scan-shift bench), and that line is the word
+  and PASS (BENCH PASS, or SCAN PASS: followed by the number of chains);
 * the simulator's SDF summary line is there and shows every cell matched, every IOPATH and every
   timing check applied, no parse error and no skipped construct, and exactly as many
   INTERCONNECT entries left unresolved as the SDF has entries whose load is not an instance of
@@ -14,12 +16,14 @@ The run passes when all of these hold:
   every row is one of
   - a check before the bench first releases rst_n (--start-ns): registers start at 0 while the
     clocks run and the reset spreads;
-  - a setup or hold check on the first stage (``sample``) of a synchronizer, ``u_*_sync.sample``,
+  - in the testbench's runs (not the scan shift, where test mode puts every domain on core_clk),
+    a setup or hold check on the first stage (``sample``) of a synchronizer, ``u_*_sync.sample``,
     whose input comes from another clock domain by design;
-  - a recovery or removal check on a stage of a reset synchronizer, ``u_*_sync.stages[N]``,
-    whose reset is released asynchronously by design;
-  - a setup or hold check, on any register, clock gate or SRAM pin, within --window-ns after a
-    reset is asserted (``TSIM event: reset asserted`` from scripts/timing_sim/events.v): the
+  - in the testbench's runs, a recovery or removal check on a stage of a reset synchronizer,
+    ``u_*_sync.stages[N]``, whose reset is released asynchronously by design;
+  - with --window-ns, a setup or hold check, on any register, clock gate or SRAM pin, within that
+    long after a reset is asserted (``TSIM event: reset asserted`` from
+    scripts/timing_sim/events.v): the
     clear reaches the registers while their clocks run, and the outputs of the cleared registers
     reach data inputs at any time in that stretch. The specification (section Resets) clears the
     registers from the assertion on, and reads no SRAM word written before a reset: the frame
@@ -27,12 +31,13 @@ The run passes when all of these hold:
     word only for a label that a link made CHILD after it (section Label table), and a record only
     for a root that a fresh run wrote after it (section Record unit). The kit's SRAM models report
     a missed check and do not act on it, so the bench cannot show this; the specification does.
-The monitor's start line must stand exactly once, and each of its event lines must be read.
+With --window-ns, the monitor's start line must stand exactly once and each of its event lines
+must be read; without it, no monitor line may stand.
 Anything else fails, and the first rows of each kind are printed, with the number of rows that
 each reset assertion allowed.
 
 usage: timing_checks.py --log RUN.log --exit CODE --report CHECKS.txt --sdf CHECKS.sdf
-                        --netlist NETLIST.v --start-ns T --srams N --window-ns W
+                        --netlist NETLIST.v --start-ns T --srams N [--window-ns W] [--verdict WORD]
 """
 import argparse
 import bisect
@@ -144,7 +149,8 @@ def main():
     parser.add_argument('--netlist', required=True)
     parser.add_argument('--start-ns', type=float, required=True)
     parser.add_argument('--srams', type=int, required=True)
-    parser.add_argument('--window-ns', type=float, required=True)
+    parser.add_argument('--window-ns', type=float)
+    parser.add_argument('--verdict', choices=['BENCH', 'SCAN'], default='BENCH')
     args = parser.parse_args()
     faults = []
 
@@ -157,9 +163,13 @@ def main():
     # The bench's verdict
     if args.exit != 0:
         fail(faults, f'the simulator exited {args.exit}')
-    bench = [line for line in log if line.startswith('BENCH ')]
-    if len(bench) != 1 or bench[0].strip() != 'BENCH PASS':
-        fail(faults, f'the bench printed {bench[:3] or "no BENCH line"}')
+    bench = [line for line in log if line.startswith(f'{args.verdict} ')]
+    if args.verdict == 'BENCH':
+        passed = len(bench) == 1 and bench[0].strip() == 'BENCH PASS'
+    else:
+        passed = len(bench) == 1 and re.fullmatch(rf'{args.verdict} PASS: \d+ chains', bench[0].strip()) is not None
+    if not passed:
+        fail(faults, f'the bench printed {bench[:3] or "no " + args.verdict + " line"}')
     errors = [line for line in log if line.startswith('ERROR') or ': error:' in line]
     for line in errors[:10]:
         fail(faults, f'log: {line.strip()}')
@@ -199,11 +209,18 @@ def main():
                          f'{2 * args.srams} BIST clock paths at default)')
 
     # The monitor's events
-    resets = monitor_events(log, faults)
+    if args.window_ns is not None:
+        resets = monitor_events(log, faults)
+    else:
+        resets = []
+        for line in [line for line in log if line.startswith('TSIM event')][:3]:
+            fail(faults, f'a monitor line in a run without the reset rule: {line.rstrip()}')
     reset_times = [time for time, _ in resets]
     allowed_by = Counter()
 
-    # The timing checks
+    # The timing checks. The scan-shift bench runs every domain on core_clk in test mode, so the
+    # synchronizers' rules apply to the testbench's runs alone.
+    crossings = args.verdict == 'BENCH'
     count_lines = [line for line in log if line.startswith('[tchk]')]
     count = None
     if len(count_lines) != 1:
@@ -236,9 +253,9 @@ def main():
                 instance, check = fields[1], fields[3]
                 if time_ns < args.start_ns:
                     kind = 'before the first release of rst_n'
-                elif check in DATA_CHECKS and SYNC_SAMPLE.search(instance):
+                elif crossings and check in DATA_CHECKS and SYNC_SAMPLE.search(instance):
                     kind = 'synchronizer first stage'
-                elif check in RESET_CHECKS and RESET_STAGE.search(instance):
+                elif crossings and check in RESET_CHECKS and RESET_STAGE.search(instance):
                     kind = 'reset synchronizer release'
                 elif check in DATA_CHECKS and reset_window(reset_times, time_ns, args.window_ns) is not None:
                     kind = 'after a reset assertion'
@@ -261,7 +278,8 @@ def main():
         print(line)
     for kind, number in sorted(kinds.items()):
         print(f'TSIM checks {kind}: {number} (first: {examples[kind]})')
-    print(f'TSIM events: {len(resets)} reset assertions')
+    if args.window_ns is not None:
+        print(f'TSIM events: {len(resets)} reset assertions')
     for (_, window), number in sorted(allowed_by.items()):
         print(f'TSIM allowed {number}: {window}')
     if faults:
@@ -269,8 +287,9 @@ def main():
             print(f'TSIM fault: {fault}')
         print(f'TSIM FAIL: {len(faults)} faults')
         return 1
-    print(f'TSIM PASS: BENCH PASS, {rows} timing-check violations, none outside the synchronizers after '
-          f'{args.start_ns:g} ns but within {args.window_ns:g} ns after a reset assertion')
+    window = '' if args.window_ns is None else f' but within {args.window_ns:g} ns after a reset assertion'
+    print(f'TSIM PASS: {args.verdict} PASS, {rows} timing-check violations, none outside the synchronizers after '
+          f'{args.start_ns:g} ns{window}')
     return 0
 
 

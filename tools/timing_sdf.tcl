@@ -1,8 +1,8 @@
 # Cell and wire delays of the final layout at one corner, written as SDF for the gate-level run
-# with delays (make timing-sim). One corner a session: with several corners loaded, one corner's
+# with delays (make timing-sim, make timing-scan). One corner a session: with several corners loaded, one corner's
 # figures could stand in for another's.
 # Inputs from the environment: SDF_LEFS, SDF_LIBS (the corner's Liberty files), SDF_DEF,
-# SDF_SPEF (the corner's parasitics), SDF_SDC (the functional constraints), SDF_OUT.
+# SDF_SPEF (the corner's parasitics), SDF_SDC (the constraints of the mode: working or scan), SDF_OUT.
 
 foreach name {SDF_LEFS SDF_LIBS SDF_DEF SDF_SPEF SDF_SDC SDF_OUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
