@@ -26,10 +26,10 @@ OWN_FAST_LIBS = $(OWN_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
   $(OWN_KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib $(SRAM_FAST_LIBS)
 
 .PHONY: own-checks clock-arrival hold-buffers current-density scan-shift views-check ring-netlist \
-  antenna-test antenna-strict timing-sim timing-sim-test
+  antenna-test antenna-strict timing-sim timing-sim-test timing-scan
 
 own-checks: clock-arrival hold-buffers current-density scan-shift views-check ring-netlist antenna-test \
-  antenna-strict timing-sim-test timing-sim
+  antenna-strict timing-sim-test timing-sim timing-scan
 
 # Clock arrival at every SRAM pin and flop group, one corner a session, merged into a document
 # The measurement exits with an error only when it cannot measure; figures over a limit are
@@ -176,10 +176,10 @@ OWN_TSIM_JOBS = 3
 # 10.8 ns after an assertion.
 OWN_TSIM_WINDOW_NS = 30
 
-# SDF of corner $(1) from Liberty files $(2) and parasitics $(3)
+# SDF named $(1) from Liberty files $(2), parasitics $(3) and constraints $(4) (default: working mode)
 define timing_sdf
 rm -f $(OWN_TSIM)/$(1).sdf
-SDF_LEFS='$(OWN_LEFS)' SDF_LIBS='$(2)' SDF_DEF=$(OWN_DEF) SDF_SPEF=$(3) SDF_SDC=$(OWN_SDC_FUNC) \
+SDF_LEFS='$(OWN_LEFS)' SDF_LIBS='$(2)' SDF_DEF=$(OWN_DEF) SDF_SPEF=$(3) SDF_SDC=$(or $(4),$(OWN_SDC_FUNC)) \
 SDF_OUT=$(abspath $(OWN_TSIM))/$(1).sdf $(call own_layout_check,tools/timing_sdf.tcl,$(OWN_TSIM)/sdf_$(1).log)
 endef
 
@@ -197,6 +197,33 @@ OWN_TSIM_SCRIPTS = tools/timing_sim.sh tools/timing_checks.py scripts/timing_sim
 timing-sim: $(OWN_NETLIST) $(OWN_TSIM)/slow.sdf $(OWN_TSIM)/fast.sdf $(OWN_TSIM_SCRIPTS)
 	TSIM_START_NS=$(OWN_TSIM_START_NS) TSIM_WINDOW_NS=$(OWN_TSIM_WINDOW_NS) TSIM_ARGS='$(OWN_TSIM_ARGS)' \
 	  scripts/timing_sim/run_all.sh $(OWN_NETLIST) $(OWN_TSIM) $(OWN_TSIM)/runs $(OWN_TSIM_JOBS) $(OWN_TSIM_TESTS)
+
+# The scan shift through all eight chains at 25 MHz (scripts/scan_shift/scan_shift_tb.sv, on the
+# chains that make scan-shift traced) with the delays of the final layout, written from the
+# scan-mode constraints, at the slow corner with the longest delays and at the fast corner with
+# the shortest, side by side at four threads each. No timing check may fail after the bench
+# releases rst_n at 100 ns.
+OWN_SDC_SHIFT ?= constraints/llucmajor_trg_shift.sdc
+OWN_TSCAN_START_NS = 100
+
+$(OWN_TSIM)/shift_slow.sdf: $(OWN_DEF) $(OWN_SPEF_SLOW) $(OWN_SDC_SHIFT) tools/timing_sdf.tcl
+	mkdir -p $(OWN_TSIM)
+	$(call timing_sdf,shift_slow,$(OWN_SLOW_LIBS),$(OWN_SPEF_SLOW),$(OWN_SDC_SHIFT))
+
+$(OWN_TSIM)/shift_fast.sdf: $(OWN_DEF) $(OWN_SPEF_FAST) $(OWN_SDC_SHIFT) tools/timing_sdf.tcl
+	mkdir -p $(OWN_TSIM)
+	$(call timing_sdf,shift_fast,$(OWN_FAST_LIBS),$(OWN_SPEF_FAST),$(OWN_SDC_SHIFT))
+
+timing-scan: $(OWN_NETLIST) $(OWN_TSIM)/shift_slow.sdf $(OWN_TSIM)/shift_fast.sdf tools/timing_scan.sh \
+  tools/timing_checks.py scripts/timing_sim/prepare_sdf.py scripts/scan_shift/scan_shift_tb.sv
+	status=0; \
+	TSIM_START_NS=$(OWN_TSCAN_START_NS) tools/timing_scan.sh $(OWN_NETLIST) $(OWN_TSIM)/shift_slow.sdf max \
+	  $(OWN_SCAN) $(OWN_TSIM)/scan-slow > $(OWN_TSIM)/scan-slow.txt 2>&1 & slow=$$!; \
+	TSIM_START_NS=$(OWN_TSCAN_START_NS) tools/timing_scan.sh $(OWN_NETLIST) $(OWN_TSIM)/shift_fast.sdf min \
+	  $(OWN_SCAN) $(OWN_TSIM)/scan-fast > $(OWN_TSIM)/scan-fast.txt 2>&1 & fast=$$!; \
+	wait $$slow || status=1; wait $$fast || status=1; \
+	echo "== scan shift, slow corner, longest delays"; cat $(OWN_TSIM)/scan-slow.txt; \
+	echo "== scan shift, fast corner, shortest delays"; cat $(OWN_TSIM)/scan-fast.txt; exit $$status
 
 # The judgement must fail on a run that misses timing: the slow corner with a 5 ns core clock,
 # ended at 30 us, must show violations outside the synchronizers.

@@ -1,12 +1,14 @@
 #!/usr/bin/env python3
-"""Timing checks of the final layout's SDF for the functional gate-level run with delays.
+"""Timing checks of the final layout's SDF for the gate-level runs with delays.
 
 Two changes are made to the TIMINGCHECK entries, and each is counted in the summary:
 
-* The setup and hold checks of the scan-data pin SCD are dropped. In the functional run scan_en
-  is held at 0, so every scan flop takes D and SCD is not sampled. The scan chains pass through
-  lockup latches from one clock domain into the next, so SCD moves at another clock's phase, and
-  the kit's models check it whatever SCE is.
+* For the testbench's runs, the setup and hold checks of the scan-data pin SCD are dropped. There
+  scan_en is held at 0, so every scan flop takes D and SCD is not sampled. The scan chains pass
+  through lockup latches from one clock domain into the next, so SCD moves at another clock's
+  phase, and the kit's models check it whatever SCE is. With --keep-scan-data (the scan-shift
+  run, where SCD is sampled) they stay in. The checks of D stay in either way: sign-off times
+  them in both modes.
 * A negative setup, hold, recovery or removal limit is raised to zero. This only widens the window
   in which the check forbids a change, so a run that passes the raised checks also passes the
   kit's. The simulator's own handling of negative limits, which moves signals by delays of its
@@ -16,7 +18,7 @@ The SRAM macros' checks are left as they are: the kit's SRAM models, which the r
 the condition of each check (an address check only at an edge where the port reads or writes,
 and so on) as the kit's Liberty does.
 
-usage: prepare_sdf.py IN.sdf OUT.sdf
+usage: prepare_sdf.py [--keep-scan-data] IN.sdf OUT.sdf
 """
 import re
 import sys
@@ -31,9 +33,13 @@ def pin_of(event):
 
 
 def main():
-    if len(sys.argv) != 3:
+    arguments = sys.argv[1:]
+    keep_scan_data = bool(arguments) and arguments[0] == '--keep-scan-data'
+    if keep_scan_data:
+        arguments = arguments[1:]
+    if len(arguments) != 2:
         sys.exit(__doc__)
-    source, target = sys.argv[1], sys.argv[2]
+    source, target = arguments
     dropped = raised = kept = 0
     in_check = False
     with open(source) as stream, open(target, 'w') as out:
@@ -52,7 +58,7 @@ def main():
                 if not match:
                     sys.exit(f'prepare_sdf: unparsed timing check: {stripped}')
                 indent, kind, data, reference, values = match.groups()
-                if kind in ('SETUP', 'HOLD') and pin_of(data) == 'SCD':
+                if kind in ('SETUP', 'HOLD') and pin_of(data) == 'SCD' and not keep_scan_data:
                     dropped += 1
                     continue
                 numbers = NUMBER.findall(values)
