@@ -223,14 +223,16 @@ def main():
     crossings = args.verdict == 'BENCH'
     count_lines = [line for line in log if line.startswith('[tchk]')]
     count = None
+    unit_ns = None
     if len(count_lines) != 1:
         fail(faults, f'{len(count_lines)} timing-check summary lines in the log, not 1')
     else:
-        match = re.search(r'(\d+) violation\(s\)', count_lines[0])
+        match = re.search(r'\(report-only, unit (1|10|100)(fs|ps|ns)\): (\d+) violation\(s\)', count_lines[0])
         if not match:
             fail(faults, f'unparsed timing-check summary: {count_lines[0].strip()}')
         else:
-            count = int(match.group(1))
+            unit_ns = int(match.group(1)) * {'fs': 1e-6, 'ps': 1e-3, 'ns': 1.0}[match.group(2)]
+            count = int(match.group(3))
     kinds = Counter()
     examples = {}
     rows = 0
@@ -245,8 +247,9 @@ def main():
                     fail(faults, f'report line {number} unparsed: {line.strip()}')
                     continue
                 try:
-                    time_ns = int(fields[0]) / 1000.0
-                except ValueError:
+                    time_ns = int(fields[0]) * unit_ns
+                    short_ps = int(fields[7]) * unit_ns * 1000.0
+                except (ValueError, TypeError):
                     fail(faults, f'report line {number} unparsed: {line.strip()}')
                     continue
                 rows += 1
@@ -264,7 +267,7 @@ def main():
                 else:
                     kind = 'outside the synchronizers'
                     if kinds[kind] < 20:
-                        fail(faults, f'{check} at {time_ns:.3f} ns on {instance}, short by {fields[7]} ps')
+                        fail(faults, f'{check} at {time_ns:.3f} ns on {instance}, short by {short_ps:.0f} ps')
                 kinds[kind] += 1
                 examples.setdefault(kind, f'{check} at {time_ns:.3f} ns on {instance}')
     except OSError as error:

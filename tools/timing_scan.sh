@@ -3,7 +3,7 @@
 # with the cell and wire delays of one corner, then the judgement of its log and timing-check
 # report (tools/timing_checks.py --verdict SCAN): every chain must shift its pattern at 25 MHz, and
 # no timing check may fail after the bench releases rst_n.
-# usage: tools/timing_scan.sh NETLIST SDF min|max CHAINS_DIR OUT_DIR
+# usage: tools/timing_scan.sh NETLIST SDF min|max CHAINS_DIR OUT_DIR [PLUSARG...]
 #   SDF         the corner's SDF, written from the scan-mode constraints by tools/timing_sdf.tcl
 #   CHAINS_DIR  holds scan_chains.svh, the chains traced by make scan-shift
 # Environment: TSIM_START_NS (the bench's release of rst_n), TSIM_TIMEOUT_S, TSIM_SIMULATOR.
@@ -14,6 +14,7 @@ sdf=$2
 delays=$3
 chains=$4
 out=$5
+shift 5
 
 simulator=${TSIM_SIMULATOR:-poppy}
 start_ns=${TSIM_START_NS:?TSIM_START_NS is not set}
@@ -46,7 +47,7 @@ printf '%s\n' "${files[@]}" > "$out/files.f"
 # Every register starts at 0. Notifiers act, so a missed check makes the register unknown.
 timeout "$limit_s" "$simulator" sim --timescale 1ns/1ps --threads 4 --seed 1 -I "$chains" -f "$out/files.f" \
   --top scan_shift_tb -sdf "$delays:scan_shift_tb.dut=$out/checks.sdf" -sdf_macro none \
-  -tchk_report "$out/checks.txt" -initreg 0 > "$out/run.log" 2>&1
+  -tchk_report "$out/checks.txt" -initreg 0 "$@" > "$out/run.log" 2>&1
 code=$?
 echo "$code" > "$out/exit"
 grep -E '^chain ' "$out/run.log"
