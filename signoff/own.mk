@@ -26,10 +26,10 @@ OWN_FAST_LIBS = $(OWN_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
   $(OWN_KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib $(SRAM_FAST_LIBS)
 
 .PHONY: own-checks clock-arrival hold-buffers current-density scan-shift views-check ring-netlist \
-  antenna-test antenna-strict timing-sim timing-sim-test timing-scan
+  antenna-test antenna-strict timing-sim timing-sim-test timing-scan timing-scan-test
 
 own-checks: clock-arrival hold-buffers current-density scan-shift views-check ring-netlist antenna-test \
-  antenna-strict timing-sim-test timing-sim timing-scan
+  antenna-strict timing-sim-test timing-sim timing-scan-test timing-scan
 
 # Clock arrival at every SRAM pin and flop group, one corner a session, merged into a document
 # The measurement exits with an error only when it cannot measure; figures over a limit are
@@ -224,6 +224,16 @@ timing-scan: $(OWN_NETLIST) $(OWN_TSIM)/shift_slow.sdf $(OWN_TSIM)/shift_fast.sd
 	wait $$slow || status=1; wait $$fast || status=1; \
 	echo "== scan shift, slow corner, longest delays"; cat $(OWN_TSIM)/scan-slow.txt; \
 	echo "== scan shift, fast corner, shortest delays"; cat $(OWN_TSIM)/scan-fast.txt; exit $$status
+
+# The judgement of the scan shift must fail on a shift that misses timing: the slow corner with a
+# 4 ns shift clock must show timing checks failed after the release of rst_n.
+timing-scan-test: $(OWN_NETLIST) $(OWN_TSIM)/shift_slow.sdf tools/timing_scan.sh tools/timing_checks.py \
+  scripts/timing_sim/prepare_sdf.py scripts/scan_shift/scan_shift_tb.sv
+	if TSIM_START_NS=$(OWN_TSCAN_START_NS) tools/timing_scan.sh $(OWN_NETLIST) $(OWN_TSIM)/shift_slow.sdf max \
+	  $(OWN_SCAN) $(OWN_TSIM)/scan-test +period_ns=4 > $(OWN_TSIM)/scan-test.txt 2>&1; then \
+	  cat $(OWN_TSIM)/scan-test.txt; echo "TSCAN TEST FAIL: the shift with a 4 ns clock passed"; exit 1; fi
+	grep -m 3 -E '^TSIM fault: \$$[a-z]+ at .* on scan_shift_tb' $(OWN_TSIM)/scan-test.txt
+	@echo "TSCAN TEST PASS: the judgement fails the shift with a 4 ns clock on its timing checks"
 
 # The judgement must fail on a run that misses timing: the slow corner with a 5 ns core clock,
 # ended at 30 us, must show violations outside the synchronizers.

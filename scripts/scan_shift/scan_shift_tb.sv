@@ -4,7 +4,10 @@ module scan_shift_tb;
   `include "scan_chains.svh"
 
   localparam int CHAINS = 8;
-  localparam time PERIOD = 40ns;
+  // The shift clock's period in ns: 40 (25 MHz), or +period_ns=N for the test of the judgement
+  // of the run with delays.
+  real period_ns = 40.0;
+  initial void'($value$plusargs("period_ns=%f", period_ns));
   localparam int PATTERN_BITS = 200;
 
   logic        core_clk = 1'b0;
@@ -35,7 +38,7 @@ module scan_shift_tb;
     .test_mode   (1'b1)
   );
 
-  always #(PERIOD / 2) core_clk = ~core_clk;
+  always #(period_ns * 0.5ns) core_clk = ~core_clk;
 
   int longest;
   bit pattern [CHAINS][PATTERN_BITS];
