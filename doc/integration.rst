@@ -388,17 +388,18 @@ stood open after the run:
   stands in for the two runs, and in run 017 it passed on both netlists from
   all three starts. Runs 014 to 018 used version 1.6d of the sign-off
   command, whose simulator is still the one with this fault; run 018 tried the
-  two runs once more, and so did run 020, a whole run on a new machine, with
-  the same failure. In run 021 the ring run, test-mode phase included, passed
-  on the final netlist with the layout's delays in the four-state simulator.
-* Gate-level runs with the final layout's delays cover the workload and the
-  ring run only (run 021, ``make timing-sim``): both pass at the slow corner
-  with the longest delays and at the fast corner with the shortest, the ring
-  run's test-mode phase at the tester's 40 ns clock included. A probe of the
-  other eight runs (run 022) gave BENCH PASS at both corners, with timing-check
-  violations outside the synchronizers in the resets run (at reset assertion at
-  the slow corner; not explained at the fast corner) and one in the framing run,
-  which stay open. The scan shift has been simulated without delays only.
+  two runs once more, and so did run 020, a whole run on a new machine, and
+  run 023, with the same failure. In runs 021 and 023 the ring run, test-mode
+  phase included, passed on the final netlist with the layout's delays in the
+  four-state simulator.
+* Gate-level runs with the final layout's delays (``make timing-sim`` and
+  ``make timing-scan``, run 023) cover nine of the bench's ten runs and the scan
+  shift through the eight chains at 25 MHz: all pass at the slow corner with the
+  longest delays and at the fast corner with the shortest, the ring run's
+  test-mode phase at the tester's 40 ns clock included. The judgement allows
+  setup and hold misses up to 30 ns after a reset assertion, an estimate from
+  the constraints; the misses read lie 1.7 to 10.8 ns after one. The second
+  resets run and the test-mode capture cycle are not simulated with delays.
 * The sign-off command leaves the kit's extra DRC rules out at a release of over
   10,000 cells, so run 017 did not run them. Run 019 ran them on release 1.1's
   layout with ``--only drc``: no marker, beside the Pad.fR markers where a

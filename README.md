@@ -29,7 +29,7 @@ Every check of the command but the two test-mode ring runs passed, and so did
 every own check. The two ring runs stand in `signoff/pending` as a fault of
 the command's simulator, and under the release bars a pending item counts as
 failed. The figures below and in `doc/integration.rst` are run 017's, at
-commit 1baf805, but for the rows that name runs 019 and 021; the notes also
+commit 1baf805, but for the rows that name runs 019 and 023; the notes also
 give run 018's check of the timing models, made on that build.
 
 Run 020 (`runs/020_signoff_new_machine.rst`, commit ec2ebd4), a plain
@@ -38,7 +38,11 @@ and gave the same figures, with SIGNOFF OPEN and only the ring runs open; it
 was the first whole run with the kit's extra DRC rules, which found nothing.
 Run 021 (`runs/021_timing_sim.rst`, commit f6ad0a6) made the first gate-level
 runs with the layout's delays on run 020's build: the workload and the ring
-run, test-mode phase included, pass at the slow and fast corners.
+run, test-mode phase included, pass at the slow and fast corners. Run 023
+(`runs/023_timing_sim_all_runs.rst`, commit 348f562) extended these own checks
+to nine of the bench's ten runs and to the scan shift, all passing at both
+corners on the same build, and tried the ring runs under the sign-off command
+once more, with the same failure.
 
 Release 1.1 has the layout first made in run 015 (`runs/015_no_overflow.rst`,
 commit e3f3554). It leaves out the rail stacks that crowded the parent-table
@@ -73,7 +77,7 @@ and `doc/clock_arrival.rst` are from release 1.1's layout.
 | coverage of lines and branches | 90% | 100% and 100% | 100% and 100% | met |
 | mutants caught | 85% and 70% | 93% (28 of 30) and 75% (15 of 20) | 93% and 75% | met |
 | gate-level runs on both netlists | pass | all but the ring run's test-mode phase | all but the ring run's test-mode phase | open (simulator fault) |
-| gate-level runs with the final layout's delays, workload and ring run (own check) | pass | not run | pass at slow and fast (run 021) | met |
+| gate-level runs with the final layout's delays: nine bench runs and the scan shift (own checks) | pass | not run | pass at slow and fast (run 023) | met |
 | power at the workload (typical) | measured | 73.2 mW | 73.4 mW | |
 | logic cells | about 31,000 | 71,693 synthesized | 71,693 synthesized | estimate corrected: it left out the label table's look-ups |
 
@@ -93,20 +97,23 @@ Open:
   two items stand in `signoff/pending` as a fault of the tool, and the own check
   `make ring-netlist` stands in for them and passes. Under the release bars a
   pending item counts as failed, so the chip cannot be signed off while the
-  tool has this fault. Tried again in runs 014 to 017 and 020 and in two runs of
-  `--only gatesim`, on run 016's build and, in run 018
-  (`runs/018_retry_and_views_probe.rst`), on run 017's, with the command's
-  version 1.6d: the same failure each time. The own check `make timing-sim`
-  passes the ring run, test-mode phase included, on the final netlist with the
-  layout's delays at both corners (run 021).
-* Gate-level runs with the final layout's delays: `make timing-sim` covers two
-  of the bench's ten runs, the workload and the ring run (run 021). A probe ran
-  the other eight (run 022, `runs/022_timing_sim_other_runs.rst`): all give
-  BENCH PASS at both corners, but the resets run shows timing-check violations
-  outside the synchronizers (943 at the slow corner, each within 11 ns of a
-  reset assertion; 238 at the fast corner, not explained) and the framing run
-  one at the slow corner (a FIFO clock gate, not examined), so they are not in
-  the check. The scan shift has been simulated without delays only.
+  tool has this fault. Tried again in runs 014 to 017 and 020 and in three runs
+  of `--only gatesim`, on run 016's build, in run 018
+  (`runs/018_retry_and_views_probe.rst`) on run 017's and in run 023 on run
+  020's, with the command's version 1.6d: the same failure each time. The own
+  check `make timing-sim` passes the ring run, test-mode phase included, on the
+  final netlist with the layout's delays at both corners (runs 021 and 023).
+* Gate-level runs with the final layout's delays (`make timing-sim`,
+  `make timing-scan`) cover nine of the bench's ten runs and the scan shift
+  (run 023). The second resets run is left out: it differs from the first only
+  in the random start, and here every register starts at 0. The judgement
+  allows setup and hold misses up to 30 ns after a reset assertion; the resets
+  and framing runs have 1,182 such misses at the two corners, each 1.7 to
+  10.8 ns after an assertion of its own run. The 30 ns are an estimate from the
+  constraints, not a proved bound, and that the SRAM pins' misses in the window
+  do no harm rests on the specification (no SRAM word written before a reset is
+  read), since the kit's SRAM models do not act on a missed check. The
+  test-mode capture cycle has not been simulated with delays.
 * The kit's extra DRC rules are left out of a release run of over 10,000 cells
   by the command, so run 017 did not run them. Run 019
   (`runs/019_extra_drc_rules.rst`) ran them with `--only drc` on release 1.1's
@@ -137,9 +144,10 @@ about 8 minutes). Other targets: `make bench`, `make place`, `make gds`,
 and views, then the sign-off command and the own checks; `SIGNOFF_FLAGS=--release`
 applies the release bars), `make own-checks` (clock arrival, hold buffers,
 current density, scan shift, the views against the flat layout, the ring
-run on both netlists, the strict antenna check with its test, and the
-workload and ring run with the layout's delays with their test; about 40
-minutes after the sign-off command, whose DRC with the kit's extra rules took
+run on both netlists, the strict antenna check with its test, and nine bench
+runs and the scan shift with the layout's delays with their tests; about 40
+minutes after the sign-off command in run 020, before the runs with delays
+grew from two to nine and the scan shift joined them, whose DRC with the kit's extra rules took
 77 minutes in run 020, a plain run, and 22 without them in run 017, a release run) and `make model` (the two protocol models, outside CI).
 
 The tools that the project needs, beyond the IHP SG13G2 kit and
