@@ -32,12 +32,16 @@ The run passes when all of these hold:
     for a root that a fresh run wrote after it (section Record unit). The kit's SRAM models report
     a missed check and do not act on it, so the bench cannot show this; the specification does.
 With --window-ns, the monitor's start line must stand exactly once and each of its event lines
-must be read; without it, no monitor line may stand.
+must be read; without it, no monitor line may stand. With --capture-reference (the scan-shift
+run with +capture), each chain's captured bits (``capture chain N: ...``, 0, 1 or x) must equal
+those of the reference run, the same netlist without delays, bit for bit, unknown bits included;
+--scan-order names the flip-flop of each bit in the report.
 Anything else fails, and the first rows of each kind are printed, with the number of rows that
 each reset assertion allowed.
 
 usage: timing_checks.py --log RUN.log --exit CODE --report CHECKS.txt --sdf CHECKS.sdf
                         --netlist NETLIST.v --start-ns T --srams N [--window-ns W] [--verdict WORD]
+                        [--capture-reference REF.log --scan-order ORDER.txt]
 """
 import argparse
 import bisect
@@ -106,6 +110,56 @@ def monitor_events(log, faults):
     return resets
 
 
+def captures(lines):
+    """Chain number to its captured bits, from 'capture chain N: BITS' lines."""
+    found = {}
+    for line in lines:
+        match = re.match(r'capture chain (\d+): ([01x]*)$', line.rstrip())
+        if match:
+            found[int(match.group(1))] = match.group(2)
+    return found
+
+
+def compare_captures(log, reference_path, order_path, faults):
+    """The captured bits against the run without delays, and the unknown ones by unit."""
+    try:
+        reference = captures(open(reference_path).read().splitlines())
+        order = {}
+        for line in open(order_path):
+            chain, position, name = line.split()
+            order[(int(chain), int(position))] = name
+    except (OSError, ValueError) as error:
+        fail(faults, f'capture: the reference or the scan order cannot be read: {error}')
+        return
+    run = captures(log)
+    if not run or sorted(run) != sorted(reference):
+        fail(faults, f'capture: chains {sorted(run)} in the run, {sorted(reference)} in the reference')
+        return
+    units = Counter()
+    bits = differ = 0
+    for chain in sorted(run):
+        length = sum(1 for (number, _) in order if number == chain)
+        if len(run[chain]) != length or len(reference[chain]) != length:
+            fail(faults, f'capture: chain {chain} has {len(run[chain])} bits in the run, '
+                         f'{len(reference[chain])} in the reference, {length} flip-flops')
+            continue
+        for index, (got, expected) in enumerate(zip(run[chain], reference[chain])):
+            bits += 1
+            name = order.get((chain, length - index), '?')
+            if got != expected:
+                differ += 1
+                if differ <= 10:
+                    fail(faults, f'capture: chain {chain} bit {index} ({name}) is {got}, {expected} without delays')
+            elif got == 'x':
+                units['.'.join(name.split('.')[:2])] += 1
+    if differ > 10:
+        fail(faults, f'capture: {differ} bits in all differ from the run without delays')
+    print(f'TSIM capture: {bits} bits, {bits - differ} equal to the run without delays, '
+          f'{sum(units.values())} of them unknown in both')
+    for unit, number in sorted(units.items()):
+        print(f'TSIM capture unknown in both: {number} in {unit}')
+
+
 def netlist_instances(path):
     """Instance name to cell name."""
     names = {}
@@ -151,6 +205,8 @@ def main():
     parser.add_argument('--srams', type=int, required=True)
     parser.add_argument('--window-ns', type=float)
     parser.add_argument('--verdict', choices=['BENCH', 'SCAN'], default='BENCH')
+    parser.add_argument('--capture-reference')
+    parser.add_argument('--scan-order')
     args = parser.parse_args()
     faults = []
 
@@ -207,6 +263,13 @@ def main():
             fail(faults, f'annotation coverage: {full} of {annotatable} full, {partial} partial, {bare} not, '
                          f'{default_rows} path rows at default (expected {args.srams} partial SRAMs with '
                          f'{2 * args.srams} BIST clock paths at default)')
+
+    # The captured bits of the scan-shift run
+    if args.capture_reference or args.scan_order:
+        if not (args.capture_reference and args.scan_order):
+            fail(faults, 'capture: --capture-reference and --scan-order go together')
+        else:
+            compare_captures(log, args.capture_reference, args.scan_order, faults)
 
     # The monitor's events
     if args.window_ns is not None:
