@@ -202,7 +202,8 @@ timing-sim: $(OWN_NETLIST) $(OWN_TSIM)/slow.sdf $(OWN_TSIM)/fast.sdf $(OWN_TSIM_
 # chains that make scan-shift traced) with the delays of the final layout, written from the
 # scan-mode constraints, at the slow corner with the longest delays and at the fast corner with
 # the shortest, side by side at four threads each. No timing check may fail after the bench
-# releases rst_n at 100 ns.
+# releases rst_n at 100 ns. Then one capture edge (+capture): the bits that it takes must equal,
+# unknown ones included, those of the same run without delays (tools/timing_scan.sh).
 OWN_SDC_SHIFT ?= constraints/llucmajor_trg_shift.sdc
 OWN_TSCAN_START_NS = 100
 
@@ -218,9 +219,9 @@ timing-scan: $(OWN_NETLIST) $(OWN_TSIM)/shift_slow.sdf $(OWN_TSIM)/shift_fast.sd
   tools/timing_checks.py scripts/timing_sim/prepare_sdf.py scripts/scan_shift/scan_shift_tb.sv
 	status=0; \
 	TSIM_START_NS=$(OWN_TSCAN_START_NS) tools/timing_scan.sh $(OWN_NETLIST) $(OWN_TSIM)/shift_slow.sdf max \
-	  $(OWN_SCAN) $(OWN_TSIM)/scan-slow > $(OWN_TSIM)/scan-slow.txt 2>&1 & slow=$$!; \
+	  $(OWN_SCAN) $(OWN_TSIM)/scan-slow +capture > $(OWN_TSIM)/scan-slow.txt 2>&1 & slow=$$!; \
 	TSIM_START_NS=$(OWN_TSCAN_START_NS) tools/timing_scan.sh $(OWN_NETLIST) $(OWN_TSIM)/shift_fast.sdf min \
-	  $(OWN_SCAN) $(OWN_TSIM)/scan-fast > $(OWN_TSIM)/scan-fast.txt 2>&1 & fast=$$!; \
+	  $(OWN_SCAN) $(OWN_TSIM)/scan-fast +capture > $(OWN_TSIM)/scan-fast.txt 2>&1 & fast=$$!; \
 	wait $$slow || status=1; wait $$fast || status=1; \
 	echo "== scan shift, slow corner, longest delays"; cat $(OWN_TSIM)/scan-slow.txt; \
 	echo "== scan shift, fast corner, shortest delays"; cat $(OWN_TSIM)/scan-fast.txt; exit $$status
@@ -238,7 +239,8 @@ timing-scan-test: $(OWN_NETLIST) $(OWN_TSIM)/shift_slow.sdf tools/timing_scan.sh
 # The judgement must fail on a run that misses timing: the slow corner with a 5 ns core clock,
 # ended at 30 us, must show violations outside the synchronizers.
 # The reset-assertion rule is tested on made-up inputs: a miss 10 ns after an assertion passes, one
-# 31 ns after it fails, as do a recovery miss in the window and a log without the event monitor.
+# 31 ns after it fails, as do a recovery miss in the window and a log without the event monitor;
+# and so is the comparison of the scan capture: one bit unlike the reference fails.
 timing-sim-test: $(OWN_NETLIST) $(OWN_TSIM)/slow.sdf $(OWN_TSIM_SCRIPTS) scripts/timing_sim/judge_test.py
 	python3 scripts/timing_sim/judge_test.py $(OWN_TSIM)/judge_test
 	if TSIM_START_NS=$(OWN_TSIM_START_NS) TSIM_WINDOW_NS=$(OWN_TSIM_WINDOW_NS) TSIM_STOP_NS=30000 tools/timing_sim.sh $(OWN_NETLIST) $(OWN_TSIM)/slow.sdf \

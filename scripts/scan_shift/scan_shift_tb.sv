@@ -12,6 +12,7 @@ module scan_shift_tb;
 
   logic        core_clk = 1'b0;
   logic        rst_n = 1'b0;
+  logic        scan_en = 1'b1;
   logic [21:0] pix_data = '0;
   wire         rec_clk;
   wire  [7:0]  rec_data;
@@ -34,7 +35,7 @@ module scan_shift_tb;
     .ring_din    (1'b0),
     .ring_latch  (1'b0),
     .ring_dout   (ring_dout),
-    .scan_en     (1'b1),
+    .scan_en     (scan_en),
     .test_mode   (1'b1)
   );
 
@@ -45,6 +46,9 @@ module scan_shift_tb;
   int shifted [CHAINS];
   int errors [CHAINS];
   int failed_chains;
+  int unknown_bits;
+  bit capture;
+  string captured [CHAINS];
 
   initial begin
     // patterns
@@ -87,6 +91,43 @@ module scan_shift_tb;
           errors[chain]++;
         end
       end
+    end
+
+    // +capture: random bits fill every chain, one capture edge with scan_en low takes the
+    // working-mode logic's next state, and the shift out prints each chain's captured bits,
+    // last flip-flop first, for a comparison with another run of the same netlist.
+    capture = $test$plusargs("capture");
+    unknown_bits = 0;
+    if (capture) begin
+      for (int edges = 0; edges < longest; edges++) begin
+        for (int chain = 0; chain < CHAINS; chain++) begin
+          pix_data[chain] = 1'($urandom);
+        end
+        @(negedge core_clk);
+      end
+      scan_en = 1'b0;
+      @(negedge core_clk);
+      for (int edges = 0; edges < longest; edges++) begin
+        scan_en = 1'b1;
+        for (int chain = 0; chain < CHAINS; chain++) begin
+          if (edges < CHAIN_LENGTH[chain]) begin
+            case (rec_data[chain] ^ CHAIN_INVERTED[chain])
+              1'b0: captured[chain] = {captured[chain], "0"};
+              1'b1: captured[chain] = {captured[chain], "1"};
+              default: begin
+                captured[chain] = {captured[chain], "x"};
+                unknown_bits++;
+              end
+            endcase
+          end
+          pix_data[chain] = 1'b0;
+        end
+        @(negedge core_clk);
+      end
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        $display("capture chain %0d: %s", chain, captured[chain]);
+      end
+      $display("capture: %0d unknown bits shifted out", unknown_bits);
     end
 
     // results

@@ -54,6 +54,7 @@ proc scan_loads {net parity mux} {
 
 # Chains
 set chains {}
+set orders {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set port [$block findBTerm "pix_data\[$chain\]"]
   set mux ""
@@ -87,6 +88,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set length 0
   set latches 0
   set visited [dict create]
+  set order {}
   while {1} {
     set loads [scan_loads $net $parity $mux]
     if {[llength $loads] != 1} {
@@ -106,6 +108,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     dict set visited $inst 1
     if {$kind eq "flop"} {
       incr length
+      lappend order [$inst getName]
       set net [[$inst findITerm Q] getNet]
       if {$net eq "NULL"} {
         set net [[$inst findITerm Q_N] getNet]
@@ -130,6 +133,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   puts [format "chain %d  %5d flip-flops  %d lockup latches  %s" $chain $length $latches [expr {$parity ? "inverting" : "in phase"}]]
   lappend chains [list $length $parity]
+  lappend orders $order
 }
 
 if {$faults > 0} {
@@ -140,6 +144,18 @@ if {$faults > 0} {
 set stream [open $::env(SCAN_OUT)/scan_chains.svh w]
 puts $stream "localparam int CHAIN_LENGTH \[$chain_count\] = '{[join [lmap item $chains {lindex $item 0}] {, }]};"
 puts $stream "localparam bit CHAIN_INVERTED \[$chain_count\] = '{[join [lmap item $chains {lindex $item 1}] {, }]};"
+close $stream
+
+# The flip-flops of each chain in shift order, from the scan input on: chain, position from 1,
+# instance (for the report of a capture's unknown bits)
+set stream [open $::env(SCAN_OUT)/scan_order.txt w]
+for {set chain 0} {$chain < [llength $orders]} {incr chain} {
+  set position 0
+  foreach name [lindex $orders $chain] {
+    incr position
+    puts $stream "$chain $position $name"
+  }
+}
 close $stream
 
 # SRAM models

@@ -4,7 +4,8 @@
 Each case writes a log, a timing-check report, an SDF and a netlist, runs the judgement with a
 30 ns window and compares its exit code: a setup check 10 ns after a reset assertion passes; one
 31 ns after it, a recovery check 10 ns after it, a log without the monitor's start line and a log
-with an unread monitor line each fail.
+with an unread monitor line each fail. Two cases of the scan shift's capture follow: bits equal
+to the reference pass, and one bit that differs from it (an unknown one) fails.
 
 usage: judge_test.py OUT_DIR
 """
@@ -21,12 +22,25 @@ REGISTER = 'llucmajor_trg_tb.dut.u_core.u_labeler.count[3]$_DFF_PN0_'
 ASSERTED = 'TSIM event: reset asserted at 1000.000 ns by rst_n'
 
 
-def case(folder, name, monitor, rows):
-    """Write one case's files and return the judgement's exit code and output."""
+def case(folder, name, monitor, rows, capture=None):
+    """Write one case's files and return the judgement's exit code and output. capture: the run's
+    and the reference's captured bits of one chain, for the scan shift's verdict."""
     path = os.path.join(folder, name)
     os.makedirs(path, exist_ok=True)
+    options = ['--window-ns', '30']
+    verdict = 'BENCH PASS'
+    if capture:
+        verdict = 'SCAN PASS: 1 chains'
+        monitor = [f'capture chain 0: {capture[0]}']
+        options = ['--verdict', 'SCAN', '--capture-reference', os.path.join(path, 'reference.log'),
+                   '--scan-order', os.path.join(path, 'order.txt')]
+        with open(os.path.join(path, 'reference.log'), 'w') as stream:
+            stream.write(f'capture chain 0: {capture[1]}\nSCAN PASS: 1 chains\n')
+        with open(os.path.join(path, 'order.txt'), 'w') as stream:
+            stream.write(''.join(f'0 {position} u_core.u_unit.bit{position}\n'
+                                 for position in range(1, len(capture[1]) + 1)))
     with open(os.path.join(path, 'run.log'), 'w') as stream:
-        stream.write('\n'.join(monitor + [SDF_LINE, 'BENCH PASS',
+        stream.write('\n'.join(monitor + [SDF_LINE, verdict,
                                           f'[tchk] timing checks (report-only, unit 1ps): {len(rows)} violation(s) '
                                           f'on {len(rows)} instance(s)']) + '\n')
     with open(os.path.join(path, 'checks.txt'), 'w') as stream:
@@ -40,8 +54,8 @@ def case(folder, name, monitor, rows):
     judge = os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', '..', 'tools', 'timing_checks.py')
     result = subprocess.run([sys.executable, judge, '--log', os.path.join(path, 'run.log'), '--exit', '0',
                              '--report', os.path.join(path, 'checks.txt'), '--sdf', os.path.join(path, 'checks.sdf'),
-                             '--netlist', os.path.join(path, 'netlist.v'), '--start-ns', '301', '--srams', '8',
-                             '--window-ns', '30'], capture_output=True, text=True)
+                             '--netlist', os.path.join(path, 'netlist.v'), '--start-ns', '301', '--srams', '8']
+                            + options, capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
 
@@ -49,16 +63,20 @@ def main():
     folder = sys.argv[1]
     on = ['TSIM events: monitor on', ASSERTED]
     cases = [
-        ('setup 10 ns after', on, [(1010000, '$setup')], 0, 'TSIM PASS'),
-        ('setup 31 ns after', on, [(1031000, '$setup')], 1, 'TSIM fault: $setup at 1031.000 ns'),
-        ('recovery 10 ns after', on, [(1010000, '$recovery')], 1, 'TSIM fault: $recovery at 1010.000 ns'),
-        ('no monitor', [ASSERTED], [(1010000, '$setup')], 1, 'monitor start lines'),
+        ('setup 10 ns after', on, [(1010000, '$setup')], 0, 'TSIM PASS', None),
+        ('setup 31 ns after', on, [(1031000, '$setup')], 1, 'TSIM fault: $setup at 1031.000 ns', None),
+        ('recovery 10 ns after', on, [(1010000, '$recovery')], 1, 'TSIM fault: $recovery at 1010.000 ns', None),
+        ('no monitor', [ASSERTED], [(1010000, '$setup')], 1, 'monitor start lines', None),
         ('unread monitor line', on + ['TSIM event: something else at 5.000 ns'], [(1010000, '$setup')], 1,
-         'monitor line unparsed'),
+         'monitor line unparsed', None),
+        ('capture equal', [], [], 0, 'TSIM capture: 4 bits, 4 equal to the run without delays, 1 of them unknown',
+         ('01x1', '01x1')),
+        ('capture differs', [], [], 1, 'capture: chain 0 bit 3 (u_core.u_unit.bit1) is x, 1 without delays',
+         ('01xx', '01x1')),
     ]
     failed = 0
-    for name, monitor, rows, expected, text in cases:
-        code, output = case(folder, name.replace(' ', '_'), monitor, rows)
+    for name, monitor, rows, expected, text, capture in cases:
+        code, output = case(folder, name.replace(' ', '_'), monitor, rows, capture)
         good = code == expected and text in output
         print(f'{"ok  " if good else "MISS"} {name}: exit {code}, expected {expected} with "{text}"')
         if not good:
