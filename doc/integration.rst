@@ -295,7 +295,13 @@ and capture. Inputs (``pix_data``, ``pix_frame``, ``ring_din``,
 ``rec_trigger``, ``ring_dout``) are compared up to 10 ns before the next edge.
 A capture is one or more ``core_clk`` cycles with ``scan_en`` = 0. ``rst_n``
 must be held high in shift, because in test mode it reaches the registers
-directly.
+directly. The shift through all eight chains and one capture were simulated on
+the final netlist with the layout's delays at the slow and fast corners, inputs
+changing 20 ns after each edge and outputs read 20 ns after it: no timing check
+failed, and the captured bits equalled those of the same run without delays
+(run 023, ``make timing-scan``). The registers behind the SRAMs' read ports
+captured unknown bits there, because that run writes no SRAM word before it
+reads one.
 
 The SRAMs are neither on the chains nor wrapped for test. They stay on
 ``core_clk`` in test mode, and their enables and addresses come from flip-flops
@@ -394,12 +400,14 @@ stood open after the run:
   four-state simulator.
 * Gate-level runs with the final layout's delays (``make timing-sim`` and
   ``make timing-scan``, run 023) cover nine of the bench's ten runs and the scan
-  shift through the eight chains at 25 MHz: all pass at the slow corner with the
+  shift through the eight chains at 25 MHz with one capture edge, whose bits
+  equal those of the same run without delays: all pass at the slow corner with the
   longest delays and at the fast corner with the shortest, the ring run's
   test-mode phase at the tester's 40 ns clock included. The judgement allows
   setup and hold misses up to 30 ns after a reset assertion, an estimate from
   the constraints; the misses read lie 1.7 to 10.8 ns after one. The second
-  resets run and the test-mode capture cycle are not simulated with delays.
+  resets run is not simulated with delays, and no test patterns have been
+  generated.
 * The sign-off command leaves the kit's extra DRC rules out at a release of over
   10,000 cells, so run 017 did not run them. Run 019 ran them on release 1.1's
   layout with ``--only drc``: no marker, beside the Pad.fR markers where a

@@ -1,7 +1,7 @@
-Run 023: the ring runs tried again, and nine bench runs and the scan shift with the layout's delays
-==================================================================================================
+Run 023: the ring runs tried again, and nine bench runs and the scan shift and capture with the layout's delays
+==============================================================================================================
 
-On 2026-12-25, from 02:12 to 02:51 UTC, on the build of run 020 (commit ec2ebd4's
+On 2026-12-25, from 02:12 to 02:57 UTC, on the build of run 020 (commit ec2ebd4's
 final layout, DEF MD5 df4392c5462f9bd633a11df6f49c2db0). No design or flow file
 changed; the own checks of the gate-level runs with delays did.
 
@@ -145,10 +145,42 @@ the unit from the simulator's summary line (commit 77ea1f6). The scan-shift
 bench's new ``+period_ns`` was checked in the run without delays too: ``make
 scan-shift`` passed on the same netlist at 02:50 UTC.
 
+One capture edge with delays
+----------------------------
+
+From 02:53 to 02:57 UTC, at commit 5c0379b on the same build, ``make scan-shift
+timing-sim-test timing-scan-test timing-scan`` ran again with a capture edge in
+the scan run (``+capture``): random bits fill every chain, ``scan_en`` falls for
+one edge of the 40 ns clock, and the shift out prints each chain's captured
+bits. ``tools/timing_scan.sh`` first runs the same bench on the same netlist and
+models without delays or timing checks as the reference, and the judgement
+compares the two bit for bit:
+
+.. code-block:: text
+
+   == scan shift, slow corner, longest delays
+   TSIM capture: 9096 bits, 9096 equal to the run without delays, 181 of them unknown in both
+   TSIM capture unknown in both: 22 in u_core.fs0
+   TSIM capture unknown in both: 32 in u_core.fs1
+   TSIM capture unknown in both: 8 in u_core.pt0
+   TSIM capture unknown in both: 32 in u_core.rc0
+   TSIM capture unknown in both: 32 in u_core.rc1
+   TSIM capture unknown in both: 32 in u_core.rc2
+   TSIM capture unknown in both: 23 in u_core.rc3
+   TSIM PASS: SCAN PASS, 0 timing-check violations, none outside the synchronizers after 100 ns
+   == scan shift, fast corner, shortest delays
+   (the same lines)
+   TSIM JUDGE TEST PASS: 7 cases
+
+The unknown bits lie in the registers behind the SRAMs' read ports: the run
+writes no SRAM word, so a read in the capture returns the model's unknown
+contents, with and without delays alike. The judgement's test gained two cases:
+captured bits equal to the reference pass, and one bit unlike it fails.
+
 What was not done
 -----------------
 
-* The test-mode capture cycle has not been simulated with delays; the scan
-  shift runs with ``scan_en`` held at 1.
+* One capture edge was simulated, from one random state; no test patterns were
+  generated, and no fault coverage is claimed.
 * The 30 ns window rests on the constraints, not on a measured bound from the
   layout.

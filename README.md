@@ -40,8 +40,8 @@ Run 021 (`runs/021_timing_sim.rst`, commit f6ad0a6) made the first gate-level
 runs with the layout's delays on run 020's build: the workload and the ring
 run, test-mode phase included, pass at the slow and fast corners. Run 023
 (`runs/023_timing_sim_all_runs.rst`, commit 348f562) extended these own checks
-to nine of the bench's ten runs and to the scan shift, all passing at both
-corners on the same build, and tried the ring runs under the sign-off command
+to nine of the bench's ten runs and to the scan shift with one capture edge,
+all passing at both corners on the same build, and tried the ring runs under the sign-off command
 once more, with the same failure.
 
 Release 1.1 has the layout first made in run 015 (`runs/015_no_overflow.rst`,
@@ -77,7 +77,7 @@ and `doc/clock_arrival.rst` are from release 1.1's layout.
 | coverage of lines and branches | 90% | 100% and 100% | 100% and 100% | met |
 | mutants caught | 85% and 70% | 93% (28 of 30) and 75% (15 of 20) | 93% and 75% | met |
 | gate-level runs on both netlists | pass | all but the ring run's test-mode phase | all but the ring run's test-mode phase | open (simulator fault) |
-| gate-level runs with the final layout's delays: nine bench runs and the scan shift (own checks) | pass | not run | pass at slow and fast (run 023) | met |
+| gate-level runs with the final layout's delays: nine bench runs, the scan shift and one capture (own checks) | pass | not run | pass at slow and fast (run 023) | met |
 | power at the workload (typical) | measured | 73.2 mW | 73.4 mW | |
 | logic cells | about 31,000 | 71,693 synthesized | 71,693 synthesized | estimate corrected: it left out the label table's look-ups |
 
@@ -105,15 +105,16 @@ Open:
   final netlist with the layout's delays at both corners (runs 021 and 023).
 * Gate-level runs with the final layout's delays (`make timing-sim`,
   `make timing-scan`) cover nine of the bench's ten runs and the scan shift
-  (run 023). The second resets run is left out: it differs from the first only
+  with one capture edge (run 023). The second resets run is left out: it differs from the first only
   in the random start, and here every register starts at 0. The judgement
   allows setup and hold misses up to 30 ns after a reset assertion; the resets
   and framing runs have 1,182 such misses at the two corners, each 1.7 to
   10.8 ns after an assertion of its own run. The 30 ns are an estimate from the
   constraints, not a proved bound, and that the SRAM pins' misses in the window
   do no harm rests on the specification (no SRAM word written before a reset is
-  read), since the kit's SRAM models do not act on a missed check. The
-  test-mode capture cycle has not been simulated with delays.
+  read), since the kit's SRAM models do not act on a missed check. One capture
+  edge from one random state is compared with the same run without delays; no
+  test patterns have been generated and no fault coverage is claimed.
 * The kit's extra DRC rules are left out of a release run of over 10,000 cells
   by the command, so run 017 did not run them. Run 019
   (`runs/019_extra_drc_rules.rst`) ran them with `--only drc` on release 1.1's
@@ -145,7 +146,7 @@ and views, then the sign-off command and the own checks; `SIGNOFF_FLAGS=--releas
 applies the release bars), `make own-checks` (clock arrival, hold buffers,
 current density, scan shift, the views against the flat layout, the ring
 run on both netlists, the strict antenna check with its test, and nine bench
-runs and the scan shift with the layout's delays with their tests; about 40
+runs and the scan shift and capture with the layout's delays with their tests; about 40
 minutes after the sign-off command in run 020, before the runs with delays
 grew from two to nine and the scan shift joined them, whose DRC with the kit's extra rules took
 77 minutes in run 020, a plain run, and 22 without them in run 017, a release run) and `make model` (the two protocol models, outside CI).
