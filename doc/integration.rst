@@ -394,8 +394,8 @@ stood open after the run:
   stands in for the two runs, and in run 017 it passed on both netlists from
   all three starts. Runs 014 to 018 used version 1.6d of the sign-off
   command, whose simulator is still the one with this fault; run 018 tried the
-  two runs once more, and so did run 020, a whole run on a new machine, and
-  run 023, with the same failure. In runs 021 and 023 the ring run, test-mode
+  two runs once more, and so did run 020, a whole run on a new machine, run
+  023 and run 024, a whole run, with the same failure. In runs 021 and 023 the ring run, test-mode
   phase included, passed on the final netlist with the layout's delays in the
   four-state simulator.
 * Gate-level runs with the final layout's delays (``make timing-sim`` and

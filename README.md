@@ -39,10 +39,14 @@ was the first whole run with the kit's extra DRC rules, which found nothing.
 Run 021 (`runs/021_timing_sim.rst`, commit f6ad0a6) made the first gate-level
 runs with the layout's delays on run 020's build: the workload and the ring
 run, test-mode phase included, pass at the slow and fast corners. Run 023
-(`runs/023_timing_sim_all_runs.rst`, commit 348f562) extended these own checks
+(`runs/023_timing_sim_all_runs.rst`, commits 348f562 and 5c0379b) extended these own checks
 to nine of the bench's ten runs and to the scan shift with one capture edge,
-all passing at both corners on the same build, and tried the ring runs under the sign-off command
-once more, with the same failure.
+all passing at both corners on the same build, and tried the ring runs under
+the sign-off command once more, with the same failure. Run 024
+(`runs/024_signoff_with_timing_sims.rst`, commit 5c0379b), a plain `make
+signoff` from a clean clone, rebuilt the same final DEF again, gave the same
+figures and SIGNOFF OPEN with only the ring runs open, and passed every own
+check, these runs with delays included.
 
 Release 1.1 has the layout first made in run 015 (`runs/015_no_overflow.rst`,
 commit e3f3554). It leaves out the rail stacks that crowded the parent-table
@@ -97,7 +101,7 @@ Open:
   two items stand in `signoff/pending` as a fault of the tool, and the own check
   `make ring-netlist` stands in for them and passes. Under the release bars a
   pending item counts as failed, so the chip cannot be signed off while the
-  tool has this fault. Tried again in runs 014 to 017 and 020 and in three runs
+  tool has this fault. Tried again in runs 014 to 017, 020 and 024 and in three runs
   of `--only gatesim`, on run 016's build, in run 018
   (`runs/018_retry_and_views_probe.rst`) on run 017's and in run 023 on run
   020's, with the command's version 1.6d: the same failure each time. The own
@@ -146,10 +150,11 @@ and views, then the sign-off command and the own checks; `SIGNOFF_FLAGS=--releas
 applies the release bars), `make own-checks` (clock arrival, hold buffers,
 current density, scan shift, the views against the flat layout, the ring
 run on both netlists, the strict antenna check with its test, and nine bench
-runs and the scan shift and capture with the layout's delays with their tests; about 40
-minutes after the sign-off command in run 020, before the runs with delays
-grew from two to nine and the scan shift joined them, whose DRC with the kit's extra rules took
-77 minutes in run 020, a plain run, and 22 without them in run 017, a release run) and `make model` (the two protocol models, outside CI).
+runs and the scan shift and capture with the layout's delays with their tests;
+47 minutes after the sign-off command in run 024, whose DRC with the kit's
+extra rules took 74 minutes there, a plain run, and 22 without them in run
+017, a release run; the whole of run 024 took 2 hours 10 minutes) and `make
+model` (the two protocol models, outside CI).
 
 The tools that the project needs, beyond the IHP SG13G2 kit and
 OpenROAD-flow-scripts, are the installed sign-off command `signoff`, Verilator,
