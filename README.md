@@ -101,16 +101,18 @@ Open:
   two items stand in `signoff/pending` as a fault of the tool, and the own check
   `make ring-netlist` stands in for them and passes. Under the release bars a
   pending item counts as failed, so the chip cannot be signed off while the
-  tool has this fault. Tried again in runs 014 to 017, 020 and 024 and in three runs
-  of `--only gatesim`, on run 016's build, in run 018
+  tool has this fault. Tried again in runs 014 to 017, 020 and 024 and in
+  three runs of `--only gatesim`, on run 016's build, in run 018
   (`runs/018_retry_and_views_probe.rst`) on run 017's and in run 023 on run
   020's, with the command's version 1.6d: the same failure each time. The own
   check `make timing-sim` passes the ring run, test-mode phase included, on the
-  final netlist with the layout's delays at both corners (runs 021 and 023).
+  final netlist with the layout's delays at both corners (runs 021, 023 and
+  024).
 * Gate-level runs with the final layout's delays (`make timing-sim`,
   `make timing-scan`) cover nine of the bench's ten runs and the scan shift
-  with one capture edge (run 023). The second resets run is left out: it differs from the first only
-  in the random start, and here every register starts at 0. The judgement
+  with one capture edge (runs 023 and 024). The second resets run is left out:
+  it differs from the first only in the random start, and here every register
+  starts at 0. The judgement
   allows setup and hold misses up to 30 ns after a reset assertion; the resets
   and framing runs have 1,182 such misses at the two corners, each 1.7 to
   10.8 ns after an assertion of its own run. The 30 ns are an estimate from the
@@ -124,8 +126,8 @@ Open:
   (`runs/019_extra_drc_rules.rst`) ran them with `--only drc` on release 1.1's
   layout, at commit d124896, which turns them on for every run but a release:
   no marker (beside the Pad.fR markers inside the pads, which the command does
-  not count, as in run 017). Run 020, a whole plain run of the same layout, ran
-  them too, with the same result.
+  not count, as in run 017). Runs 020 and 024, whole plain runs of the same
+  layout, ran them too, with the same result.
 * Two findings of the design review (`doc/design_review.rst`, review of the revised plan)
   stand open as limits of the design, stated in the specification: T6, a burst
   of four isolated runs a column right after reset can empty the eight-label
