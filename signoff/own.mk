@@ -26,10 +26,10 @@ OWN_FAST_LIBS = $(OWN_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
   $(OWN_KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib $(SRAM_FAST_LIBS)
 
 .PHONY: own-checks clock-arrival hold-buffers current-density scan-shift views-check ring-netlist \
-  antenna-test antenna-strict timing-sim timing-sim-test timing-scan timing-scan-test
+  antenna-test antenna-strict timing-sim timing-sim-test timing-scan timing-scan-test reset-reach
 
 own-checks: clock-arrival hold-buffers current-density scan-shift views-check ring-netlist antenna-test \
-  antenna-strict timing-sim-test timing-sim timing-scan-test timing-scan
+  antenna-strict reset-reach timing-sim-test timing-sim timing-scan-test timing-scan
 
 # Clock arrival at every SRAM pin and flop group, one corner a session, merged into a document
 # The measurement exits with an error only when it cannot measure; figures over a limit are
@@ -172,8 +172,9 @@ OWN_TSIM_JOBS = 3
 # synchronizer's output reaches every register of its domain within about one period of the
 # domain's clock, 10 ns at most (recovery checks), and a cleared register's output reaches every
 # data input within one period, 10 ns at most (setup checks): 27.4 ns, rounded up. This is an
-# estimate from the constraints, not a bound that a tool proved. Run 023 read the last such miss
-# 10.8 ns after an assertion.
+# estimate from the constraints; make reset-reach checks it against the layout: the longest path
+# from an assertion through the clear arcs to a register input, at the slow and fast corners,
+# must end within the window. Run 023 read the last such miss 10.8 ns after an assertion.
 OWN_TSIM_WINDOW_NS = 30
 
 # SDF named $(1) from Liberty files $(2), parasitics $(3) and constraints $(4) (default: working mode)
@@ -190,6 +191,18 @@ $(OWN_TSIM)/slow.sdf: $(OWN_DEF) $(OWN_SPEF_SLOW) $(OWN_SDC_FUNC) tools/timing_s
 $(OWN_TSIM)/fast.sdf: $(OWN_DEF) $(OWN_SPEF_FAST) $(OWN_SDC_FUNC) tools/timing_sdf.tcl
 	mkdir -p $(OWN_TSIM)
 	$(call timing_sdf,fast,$(OWN_FAST_LIBS),$(OWN_SPEF_FAST))
+
+# Reach of each reset assertion at corner $(1), with Liberty files $(2) and parasitics $(3)
+define reset_reach
+REACH_LEFS='$(OWN_LEFS)' REACH_LIBS='$(2)' REACH_DEF=$(OWN_DEF) REACH_SPEF=$(3) REACH_SDC=$(OWN_SDC_FUNC) \
+REACH_LIMIT_NS=$(OWN_TSIM_WINDOW_NS) $(call own_layout_check,tools/reset_reach.tcl,$(OWN_TSIM)/reach_$(1).log)
+grep '^REACH' $(OWN_TSIM)/reach_$(1).log
+endef
+
+reset-reach: $(OWN_DEF) $(OWN_SPEF_SLOW) $(OWN_SPEF_FAST) $(OWN_SDC_FUNC) tools/reset_reach.tcl
+	mkdir -p $(OWN_TSIM)
+	$(call reset_reach,slow,$(OWN_SLOW_LIBS),$(OWN_SPEF_SLOW))
+	$(call reset_reach,fast,$(OWN_FAST_LIBS),$(OWN_SPEF_FAST))
 
 OWN_TSIM_SCRIPTS = tools/timing_sim.sh tools/timing_checks.py scripts/timing_sim/prepare_sdf.py \
   scripts/timing_sim/events.v scripts/timing_sim/bondpad.v scripts/timing_sim/run_all.sh
