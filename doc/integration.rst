@@ -404,8 +404,10 @@ stood open after the run:
   equal those of the same run without delays: all pass at the slow corner with the
   longest delays and at the fast corner with the shortest, the ring run's
   test-mode phase at the tester's 40 ns clock included. The judgement allows
-  setup and hold misses up to 30 ns after a reset assertion, an estimate from
-  the constraints; the misses read lie 1.7 to 10.8 ns after one. The second
+  setup and hold misses up to 30 ns after a reset assertion; the misses read
+  lie 1.7 to 10.8 ns after one, and the longest timed path from an assertion
+  through the registers' clears to a register input is 15.5 ns at the slow
+  corner (``make reset-reach``). The second
   resets run is not simulated with delays, and no test patterns have been
   generated.
 * The sign-off command leaves the kit's extra DRC rules out at a release of over

@@ -78,6 +78,29 @@ scan runs equals run 023's, made on run 020's build. The own checks took 47
 minutes after the sign-off command, against 36 in run 020, which had the
 workload and the ring run alone with delays and no scan run.
 
+The window against the layout
+-----------------------------
+
+After the run, at 06:03 UTC, ``make reset-reach`` ran at commit 190cf8d on this
+build. ``tools/reset_reach.tcl`` times, with the clear arcs that sign-off and
+the flow leave untimed turned on, the longest path from each reset assertion
+through the registers' asynchronous clears to any register input:
+
+.. code-block:: text
+
+   slow: REACH rst_n at its pin: longest path to a register input 15.519 ns,
+         at u_core.u_labeler.s2_equivalence[28]$_DFFE_PN0P_/D, within 30.000 ns
+         REACH core soft reset bit: 13.173 ns (from the core_clk edge, latency included), within 30.000 ns
+         REACH pixel link reset bit: 8.858 ns, at u_core.u_resets.u_pix_sync.stages[0]$_DFF_PN0_/RESET_B
+   fast: 6.368 ns, 5.404 ns and 3.679 ns
+   REACH PASS: every path ends within 30 ns of its assertion
+
+With ``OWN_TSIM_WINDOW_NS=10`` the same target failed (``REACH FAIL: 2 of 3
+reach past 10 ns``, exit 2). The timing runs' misses after a reset assertion,
+10.83 ns at the latest (run 023), lie inside the timed reach of 15.5 ns, and
+the 30 ns window holds it with 14.5 ns to spare. The check is now part of
+``make own-checks``; run 024 itself did not run it.
+
 What this run shows
 -------------------
 

@@ -115,9 +115,11 @@ Open:
   starts at 0. The judgement
   allows setup and hold misses up to 30 ns after a reset assertion; the resets
   and framing runs have 1,182 such misses at the two corners, each 1.7 to
-  10.8 ns after an assertion of its own run. The 30 ns are an estimate from the
-  constraints, not a proved bound, and that the SRAM pins' misses in the window
-  do no harm rests on the specification (no SRAM word written before a reset is
+  10.8 ns after an assertion of its own run. The own check `make reset-reach`
+  times the longest path from an assertion through the registers' clears to a
+  register input at 15.5 ns at the slow corner (after run 024, on its build),
+  inside the window; that the SRAM pins' misses in the window do no harm rests
+  on the specification (no SRAM word written before a reset is
   read), since the kit's SRAM models do not act on a missed check. One capture
   edge from one random state is compared with the same run without delays; no
   test patterns have been generated and no fault coverage is claimed.
@@ -152,7 +154,8 @@ and views, then the sign-off command and the own checks; `SIGNOFF_FLAGS=--releas
 applies the release bars), `make own-checks` (clock arrival, hold buffers,
 current density, scan shift, the views against the flat layout, the ring
 run on both netlists, the strict antenna check with its test, and nine bench
-runs and the scan shift and capture with the layout's delays with their tests;
+runs and the scan shift and capture with the layout's delays with their tests,
+and the reach of a reset assertion against their window;
 47 minutes after the sign-off command in run 024, whose DRC with the kit's
 extra rules took 74 minutes there, a plain run, and 22 without them in run
 017, a release run; the whole of run 024 took 2 hours 10 minutes) and `make
