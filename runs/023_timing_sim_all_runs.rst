@@ -1,5 +1,5 @@
 Run 023: the ring runs tried again, and nine bench runs and the scan shift and capture with the layout's delays
-==============================================================================================================
+===============================================================================================================
 
 On 2026-12-25, from 02:12 to 02:57 UTC, on the build of run 020 (commit ec2ebd4's
 final layout, DEF MD5 df4392c5462f9bd633a11df6f49c2db0). No design or flow file

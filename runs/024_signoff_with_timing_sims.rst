@@ -1,5 +1,5 @@
 Run 024: a clean make signoff with the gate-level runs with delays among the own checks
-======================================================================================
+=======================================================================================
 
 ``make signoff`` ran on 2026-12-25 from a clean clone of commit 5c0379b with an
 empty build folder. It started at 03:06:40 UTC. The flow, at eight threads,
