@@ -99,7 +99,10 @@ With ``OWN_TSIM_WINDOW_NS=10`` the same target failed (``REACH FAIL: 2 of 3
 reach past 10 ns``, exit 2). The timing runs' misses after a reset assertion,
 10.83 ns at the latest (run 023), lie inside the timed reach of 15.5 ns, and
 the 30 ns window holds it with 14.5 ns to spare. The check is now part of
-``make own-checks``; run 024 itself did not run it.
+``make own-checks``; run 024 itself did not run it. ``make own-checks`` at
+commit 274d75e then ran once more on this build, from 05:37:03 to 06:20:07 UTC,
+and every check passed, ``reset-reach`` included, with the same figures and
+counts as above.
 
 What this run shows
 -------------------
