@@ -590,6 +590,9 @@
     frame_t f;
     int baseline;
 
+    // labels handed out in order from a whole free map
+    spread_label_cases();
+
     // R4: one-pixel-wide tracks over five consecutive columns, in one frame and over five frames
     mark_triggers();
     send_frame(line('0, 12, 3, 7));

@@ -418,6 +418,7 @@ class bench_runs;
   endtask
 
   `include "llucmajor_trg_runs.svh"
+  `include "llucmajor_trg_runs_table.svh"
 
 endclass
 
