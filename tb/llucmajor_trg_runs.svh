@@ -897,6 +897,7 @@
     check_counters("framing");
     clear_status();
 
+    stopped_after_last_column();
     stopped_core_overflow();
 
     // a pixel clock far above the core's rate overflows the FIFO; a core soft reset recovers
@@ -1384,6 +1385,7 @@
     link_reset_case();
     run_out();
     check_counters("pixel link reset alone");
+    link_reset_near_marker();
 
     // both soft resets together, and rst_n while the core soft reset is held
     pixel_free_running = 1;

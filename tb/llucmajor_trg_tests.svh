@@ -419,6 +419,7 @@ class bench_runs;
 
   `include "llucmajor_trg_runs.svh"
   `include "llucmajor_trg_runs_table.svh"
+  `include "llucmajor_trg_runs_frame.svh"
 
 endclass
 
