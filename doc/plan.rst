@@ -411,7 +411,8 @@ clock-gated flip-flops. The serializer sends a record as 16 bytes on
 ``rec_clk`` is ``core_clk`` divided by two; every record-port output changes on
 the core edge that raises ``rec_clk``. ``rec_trigger`` bypasses the queue and is
 high for one ``rec_clk`` cycle per trigger. Records leave in the order in which
-their clusters expired.
+the sweep found their roots expired. A root is judged once a pass, so a cluster
+that expired up to a pass (4.7 frames) after another can send its record first.
 
 Register ring
 -------------

@@ -7,6 +7,7 @@ package trg_model;
   localparam int KEPT_EQUIVALENCES = 4;
   localparam int EXPIRY_FRAMES = 12;
   localparam int LABELS = 256;
+  localparam int SWEEP_CYCLES = 128;
   localparam int COUNTER_MAX = 65535;
 
   typedef struct packed {
@@ -438,6 +439,11 @@ package trg_model;
           r.fired = 1'b1;
           expected_record.push_back(r);
         end
+        // The sweep can find this root up to a pass before an earlier one, so each record that
+        // expired less than a pass ago may leave after this one.
+        foreach (expected_done[j])
+          if (!expected_done[j] && now - expected_start[j] < core_period * SWEEP_CYCLES)
+            expected_deadline[j] += core_period * 40;
         expected_start.push_back(now);
         expected_deadline.push_back(now + core_period * (240 + 40 * outstanding));
         expected_must.push_back(!may_be_unfired[id]);
