@@ -46,7 +46,11 @@ the sign-off command once more, with the same failure. Run 024
 (`runs/024_signoff_with_timing_sims.rst`, commit 5c0379b), a plain `make
 signoff` from a clean clone, rebuilt the same final DEF again, gave the same
 figures and SIGNOFF OPEN with only the ring runs open, and passed every own
-check, these runs with delays included.
+check, these runs with delays included. Run 025
+(`runs/025_mutant_survivors.rst`, commits 7afc15a and 4f0b018), on run 024's
+build, gave the bench three cases that catch four of the mutants that had
+survived the mutant check (19 of 20 control mutants caught, against 15), and
+tried the ring runs once more, with the same failure.
 
 Release 1.1 has the layout first made in run 015 (`runs/015_no_overflow.rst`,
 commit e3f3554). It leaves out the rail stacks that crowded the parent-table
@@ -79,7 +83,7 @@ and `doc/clock_arrival.rst` are from release 1.1's layout.
 | throughput (`ops_per_frame`) | at least 27 | 27.00 | 27.00 | met |
 | trigger latency (`trigger_cycles`) | at most 22 | 16.82 | 16.82 | met |
 | coverage of lines and branches | 90% | 100% and 100% | 100% and 100% | met |
-| mutants caught | 85% and 70% | 93% (28 of 30) and 75% (15 of 20) | 93% and 75% | met |
+| mutants caught | 85% and 70% | 93% (28 of 30) and 75% (15 of 20) | 93% and 75% | met; 93% and 95% (19 of 20) in run 025 |
 | gate-level runs on both netlists | pass | all but the ring run's test-mode phase | all but the ring run's test-mode phase | open (simulator fault) |
 | gate-level runs with the final layout's delays: nine bench runs, the scan shift and one capture (own checks) | pass | not run | pass at slow and fast (run 023) | met |
 | power at the workload (typical) | measured | 73.2 mW | 73.4 mW | |
@@ -102,12 +106,12 @@ Open:
   `make ring-netlist` stands in for them and passes. Under the release bars a
   pending item counts as failed, so the chip cannot be signed off while the
   tool has this fault. Tried again in runs 014 to 017, 020 and 024 and in
-  three runs of `--only gatesim`, on run 016's build, in run 018
-  (`runs/018_retry_and_views_probe.rst`) on run 017's and in run 023 on run
-  020's, with the command's version 1.6d: the same failure each time. The own
-  check `make timing-sim` passes the ring run, test-mode phase included, on the
-  final netlist with the layout's delays at both corners (runs 021, 023 and
-  024).
+  six runs of `--only gatesim`, on run 016's build, in run 018
+  (`runs/018_retry_and_views_probe.rst`) on run 017's, in run 023 on run
+  020's and three in run 025 on run 024's, with the command's version 1.6d: the
+  same failure each time. The own check `make timing-sim` passes the ring
+  run, test-mode phase included, on the final netlist with the layout's delays
+  at both corners (runs 021, 023, 024 and 025).
 * Gate-level runs with the final layout's delays (`make timing-sim`,
   `make timing-scan`) cover nine of the bench's ten runs and the scan shift
   with one capture edge (runs 023 and 024). The second resets run is left out:
@@ -123,6 +127,12 @@ Open:
   read), since the kit's SRAM models do not act on a missed check. One capture
   edge from one random state is compared with the same run without delays; no
   test patterns have been generated and no fault coverage is claimed.
+* Three mutants of the sign-off command's draw survive (run 025), each with
+  its reason in `tb/README.rst`: the flag that a link carries to the
+  surviving root, which the JOIN's own write sets again a few cycles later, so
+  that no run can tell it at the pins; the scan input of a scan-out
+  multiplexer, tied low in the RTL; and the value at which RECORDS_DROPPED
+  stops, which shows only after 65,535 dropped records.
 * The kit's extra DRC rules are left out of a release run of over 10,000 cells
   by the command, so run 017 did not run them. Run 019
   (`runs/019_extra_drc_rules.rst`) ran them with `--only drc` on release 1.1's
