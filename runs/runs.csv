@@ -38,3 +38,4 @@ run,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 023,own checks timing-sim and timing-scan (nine bench runs and the scan shift with the layout's delays); retry (--only gatesim),348f562,,,,,,,on run 020's build: the ring runs failed again under the sign-off command; every miss of run 022 lies 1.7 to 10.8 ns after a reset assertion of its own run; the judgement allows data-check misses 30 ns after one; nine bench runs and the scan shift pass at slow and fast
 024,sign-off (whole),5c0379b,0.252,0.0,0.119,0,0,1331458,SIGNOFF OPEN from a clean clone: same final DEF as runs 015 to 017 and 020; only the ring runs open (simulator fault; tried again); own checks pass with nine bench runs and the scan shift and capture simulated with the layout's delays
 025,"sign-off (--only gatesim; --only lock,design,bench,coverage,mutants,gatesim) and own checks ring-netlist, timing-sim",4f0b018,,,,,,,on run 024's build: the ring runs failed again under the sign-off command; three bench cases catch four surviving control mutants (19 of 20 caught; 28 of 30 over all modules); a bench deadline that left out the sweep's order failed the directed run with delays at the fast corner and was corrected; nine bench runs with delays pass at slow and fast
+026,sign-off (whole),dacad69,0.252,0.0,0.119,0,0,1331458,"SIGNOFF OPEN from a clean clone: same final DEF as runs 015 to 017, 020 and 024; only the ring runs open (simulator fault; tried again); control mutants 95% with the bench cases of run 025; own checks pass"

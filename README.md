@@ -50,7 +50,11 @@ check, these runs with delays included. Run 025
 (`runs/025_mutant_survivors.rst`, commits 7afc15a and 4f0b018), on run 024's
 build, gave the bench three cases that catch four of the mutants that had
 survived the mutant check (19 of 20 control mutants caught, against 15), and
-tried the ring runs once more, with the same failure.
+tried the ring runs once more, with the same failure. Run 026
+(`runs/026_signoff_with_new_bench_cases.rst`, commit dacad69) is the latest
+plain `make signoff` from a clean clone: the same final DEF and figures as run
+024 but for the control mutants (95%), SIGNOFF OPEN with only the ring runs
+open, and every own check passed, the new bench cases included.
 
 Release 1.1 has the layout first made in run 015 (`runs/015_no_overflow.rst`,
 commit e3f3554). It leaves out the rail stacks that crowded the parent-table
@@ -83,7 +87,7 @@ and `doc/clock_arrival.rst` are from release 1.1's layout.
 | throughput (`ops_per_frame`) | at least 27 | 27.00 | 27.00 | met |
 | trigger latency (`trigger_cycles`) | at most 22 | 16.82 | 16.82 | met |
 | coverage of lines and branches | 90% | 100% and 100% | 100% and 100% | met |
-| mutants caught | 85% and 70% | 93% (28 of 30) and 75% (15 of 20) | 93% and 75% | met; 93% and 95% (19 of 20) in run 025 |
+| mutants caught | 85% and 70% | 93% (28 of 30) and 75% (15 of 20) | 93% and 75% | met; 93% and 95% (19 of 20) in runs 025 and 026 |
 | gate-level runs on both netlists | pass | all but the ring run's test-mode phase | all but the ring run's test-mode phase | open (simulator fault) |
 | gate-level runs with the final layout's delays: nine bench runs, the scan shift and one capture (own checks) | pass | not run | pass at slow and fast (run 023) | met |
 | power at the workload (typical) | measured | 73.2 mW | 73.4 mW | |
@@ -166,9 +170,9 @@ current density, scan shift, the views against the flat layout, the ring
 run on both netlists, the strict antenna check with its test, and nine bench
 runs and the scan shift and capture with the layout's delays with their tests,
 and the reach of a reset assertion against their window;
-47 minutes after the sign-off command in run 024, whose DRC with the kit's
-extra rules took 74 minutes there, a plain run, and 22 without them in run
-017, a release run; the whole of run 024 took 2 hours 10 minutes) and `make
+45 minutes after the sign-off command in run 026, whose DRC with the kit's
+extra rules took 63 minutes there, a plain run, and 22 without them in run
+017, a release run; the whole of run 026 took 1 hour 56 minutes) and `make
 model` (the two protocol models, outside CI).
 
 The tools that the project needs, beyond the IHP SG13G2 kit and
