@@ -118,7 +118,7 @@ Open:
   at both corners (runs 021, 023, 024 and 025).
 * Gate-level runs with the final layout's delays (`make timing-sim`,
   `make timing-scan`) cover nine of the bench's ten runs and the scan shift
-  with one capture edge (runs 023 and 024). The second resets run is left out:
+  with one capture edge (runs 023, 024 and 026). The second resets run is left out:
   it differs from the first only in the random start, and here every register
   starts at 0. The judgement
   allows setup and hold misses up to 30 ns after a reset assertion; the resets
