@@ -852,6 +852,76 @@
     clear_status();
     label_census("overload");
     check_counters("overload end");
+    record_drop_limit();
+  endtask
+
+  // RECORDS_DROPPED stops at 0xffff. With both thresholds at 1 a single pixel is a track, so
+  // isolated pixels, four and three in turn, expire as 3.5 records a frame, while the record port
+  // sends one in 32 core cycles. The sweep asks for one record at a time, which holds the chip to
+  // about 4.2 records a frame, and at 4 a frame the labels ran short a few times in 21,000 frames. The phase only counts its records, and
+  // rec_trigger is disabled because the triggers would come faster than the pin can show them.
+  task automatic record_drop_limit();
+    frame_t f;
+    frame_t previous;
+    logic [15:0] value;
+    logic [15:0] exhausted_before;
+    int reads = 0;
+    int sent = 0;
+    int received;
+    read_register(LABELS_EXHAUSTED, exhausted_before);
+    write_control(CONTROL_DEFAULT & ~16'h0001);
+    write_threshold(TRACK_MIN_PIXELS, 1);
+    write_threshold(TRACK_MIN_SPAN, 1);
+    model.count_only = 1;
+    previous = '0;
+    while (reads < 4) begin
+      f = '0;
+      sent++;
+      for (int c = 0; c < COLUMNS - (sent % 2) * 5; c += 5) begin
+        int start = random_below(ROWS);
+        for (int k = 0; k < ROWS; k++) begin
+          int r = (start + 5 * k) % ROWS;
+          if (pixel_free(f, previous, c, r)) begin
+            f[c][r] = 1'b1;
+            break;
+          end
+        end
+      end
+      previous = f;
+      send_frame(f);
+      if (beat_queue.size() < 40 * COLUMNS)
+        continue;
+
+      // Reads are taken only with a full beat queue, so that traffic goes on through each of them.
+      // The margin of 200 covers records still in the sweep, the output queue and the serializer.
+      if (model.records_low - (records_received - received_at_reset) > COUNTER_MAX + 200) begin
+        read_register(RECORDS_DROPPED, value);
+        if (value !== 16'hffff)
+          report_error($sformatf("RECORDS_DROPPED reads %04h with over %0d records dropped", value, COUNTER_MAX + 200));
+        reads++;
+      end else begin
+        wait (beat_queue.size() < 20 * COLUMNS);
+      end
+    end
+
+    // empty frames until the record port has been idle for eight frames
+    wait_beats();
+    run_out(EXPIRY_FRAMES + 20);
+    do begin
+      received = records_received;
+      send_empty(8);
+      wait_beats();
+    end while (records_received != received);
+    model.count_only = 0;
+    read_register(LABELS_EXHAUSTED, value);
+    if (value != exhausted_before)
+      report_error($sformatf("bench: the record drop phase ran out of labels %0d times", value - exhausted_before));
+    write_threshold(TRACK_MIN_PIXELS, 5);
+    write_threshold(TRACK_MIN_SPAN, 5);
+    write_control(CONTROL_DEFAULT);
+    check_counters("record drop limit");
+    note($sformatf("record drop limit: %0d frames, RECORDS_SENT %0d, RECORDS_DROPPED %0d with %0d records expired",
+                   model.frames, last_counter[6], last_counter[7], model.records_low));
   endtask
 
   task automatic push_beat(bit marker, logic [21:0] bits, real not_before = 0.0);

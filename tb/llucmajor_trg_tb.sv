@@ -75,7 +75,7 @@ module llucmajor_trg_tb;
   real ring_period = 100.0;
   real pixel_phase = 2.5;
   real ring_phase = 61.0;
-  real watchdog_us = 2000.0;
+  real watchdog_us = 6000.0;
 
   chip_model model;
   int error_count = 0;
@@ -477,6 +477,11 @@ module llucmajor_trg_tb;
       if (records_not_zero == 0)
         report_error($sformatf("record bits 127:125 are %0h, not zero: %s", r.zero, describe(r)));
       records_not_zero++;
+    end
+    if (model.count_only) begin
+      if (r.count != 1 || r.first != r.last)
+        report_error($sformatf("record of more than one pixel in a counting phase: %s", describe(r)));
+      return;
     end
     foreach (model.expected_done[i]) begin
       if (model.expected_done[i] || !same_content(r, model.expected_record[i]))

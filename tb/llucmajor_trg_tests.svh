@@ -139,9 +139,11 @@ class bench_runs;
     real on_time;
     real off_time;
     logic [15:0] on_value;
+    logic [15:0] off_value;
     on_value = control_value | (core ? CORE_SOFT_RESET : 16'h0) | (link ? PIXEL_LINK_RESET : 16'h0);
+    off_value = control_value;
     on_tag = ring_submit(1'b1, CONTROL, on_value);
-    off_tag = ring_submit(1'b1, CONTROL, control_value);
+    off_tag = ring_submit(1'b1, CONTROL, off_value);
     ring_wait_latched(on_tag, on_time);
     free_run_until = 1.0e18;
     model.in_reset = 1;
@@ -170,7 +172,7 @@ class bench_runs;
         automatic int first = on_tag;
         automatic int second = off_tag;
         automatic logic [15:0] expected_on = on_value;
-        automatic logic [15:0] expected_off = control_value;
+        automatic logic [15:0] expected_off = off_value;
         logic [15:0] on_answer;
         logic [15:0] off_answer;
         ring_wait(first, on_answer);
@@ -239,7 +241,8 @@ class bench_runs;
       note($sformatf("RUNS %s the runs dropped for credit or labels", runs_rule == 1 ? "includes" : "leaves out"));
     end
     if (runs_rule == 2)
-      expect_range(where, "RUNS + RUNS_DROPPED + LABELS_EXHAUSTED", runs_value + dropped + exhausted, model.runs, model.runs);
+      expect_range(where, "RUNS", runs_value, model.saturate(model.runs_offered - dropped - exhausted),
+                   model.saturate(model.runs_offered - dropped - exhausted));
     else
       expect_range(where, "RUNS", runs_value, model.runs, model.runs);
     expect_range(where, "EQUIVALENCES_DROPPED", int'(v[4]), model.drops_possible ? 0 : model.equivalences_dropped_low,
@@ -251,13 +254,13 @@ class bench_runs;
     expect_range(where, "RECORDS_SENT", sent, received_before, received_after);
     if (!model.records_droppable)
       expect_range(where, "RECORDS_DROPPED", records_dropped, 0, 0);
-    expect_range(where, "RECORDS_SENT + RECORDS_DROPPED", sent + records_dropped, model.records_low,
-                 model.loose_clusters_expired > 0 ? COUNTER_MAX : model.records_high);
+    expect_range(where, "RECORDS_DROPPED", records_dropped, model.saturate(model.records_low - sent),
+                 model.loose_clusters_expired > 0 ? COUNTER_MAX : model.saturate(model.records_high - sent));
     expect_range(where, "COLUMNS_DROPPED", int'(v[8]), model.columns_dropped, model.columns_dropped);
     expect_range(where, "FREE_LOW_WATER", int'(v[9]), 0, model.drops_possible ? PREFETCHED_FREE
                  : PREFETCHED_FREE - (model.max_live < PREFETCHED_FREE ? model.max_live : PREFETCHED_FREE));
-    expect_range(where, "ENTRIES", int'(v[10]), model.drops_possible ? 0 : model.entries_low - model.entries_removed,
-                 model.entries_high - model.entries_removed);
+    expect_range(where, "ENTRIES", int'(v[10]), model.drops_possible ? 0 : model.saturate(model.entries_low - model.entries_removed),
+                 model.saturate(model.entries_high - model.entries_removed));
     check_status(where, v[11], dropped, exhausted, records_dropped, int'(v[8]), int'(v[4]));
     expect_range(where, "CONTROL", int'(v[12]), int'(control_value), int'(control_value));
     expect_range(where, "TRACK_MIN_PIXELS", int'(v[13]), model.min_pixels, model.min_pixels);

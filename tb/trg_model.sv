@@ -223,6 +223,7 @@ package trg_model;
     real lag_window = 50 * 7.407;
     bit overload = 0;
     bit quiet = 0;
+    bit count_only = 0;
 
     // frames
     int frame_index = 0;
@@ -279,6 +280,7 @@ package trg_model;
     // counters since the last core reset
     int frames = 0;
     int runs = 0;
+    int runs_offered = 0;
     int columns_dropped = 0;
     int entries_low = 0;
     int entries_high = 0;
@@ -343,6 +345,7 @@ package trg_model;
       loose_expiry.delete();
       frames = 0;
       runs = 0;
+      runs_offered = 0;
       columns_dropped = 0;
       entries_low = 0;
       entries_high = 0;
@@ -433,6 +436,14 @@ package trg_model;
         // with record output disabled the record is neither queued nor counted
         if (!may_be_fired[id] || !output_enable)
           continue;
+        // a counting phase's records are only counted
+        if (count_only) begin
+          records_droppable = 1;
+          if (!may_be_unfired[id])
+            records_low++;
+          records_high++;
+          continue;
+        end
         outstanding++;
         begin
           track_record_t r = record[id];
@@ -490,6 +501,7 @@ package trg_model;
       end
       count = low.size() > KEPT_RUNS ? KEPT_RUNS : low.size();
       runs = saturate(runs + count);
+      runs_offered += count;
       if (overload)
         drops_possible = 1;
 
