@@ -440,3 +440,30 @@ L10; L11 came from the sign-off tool's notes on the kit, read again before run 0
      - Own check with a run-time copy of the kit's deck that counts the diode
        only from that layer on; 0 markers on the final GDS.
      - ``make antenna-strict`` and ``make antenna-test``, run 014
+
+Findings of the bench
+---------------------
+
+B1 came from the bench phase that drives RECORDS_DROPPED to its limit, written
+in run 027. It changed the specification's text and no logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 35 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - B1
+     - With more than about 4.2 flagged clusters expiring a frame, the sweep,
+       which has one output request out at a time, holds their labels past 12
+       frames plus one pass, and the map ran short (four single-pixel tracks a
+       frame, 18 runs without a label in 21,000 frames). The specification
+       gave 15 fresh labels a frame without this limit.
+     - low
+     - Text only: the limit is stated. The record port drains 0.84 records a
+       frame, so such a load drops records whatever the sweep does, and only
+       fresh labels for other clusters are at risk.
+     - run ``test=overload`` (record drop phase), run 027

@@ -546,6 +546,17 @@ would need 27 x 16.7 = 451 labels. The 256 labels sustain
 while the map holds out. LABELS_EXHAUSTED and the free-map low-water register
 show when the map runs short.
 
+Flagged roots can be held longer. The sweep has one output request out at a
+time and goes back to any flagged root that it finds meanwhile, so it passes
+at most about 4.2 records a frame to the output queue or to RECORDS_DROPPED,
+one every 6.4 core cycles (run 027, single-pixel tracks at five, six and eight
+a frame over 3,000 frames). The record port sends 0.84 records a frame, so
+records beyond that are dropped in any case. While more than about four
+flagged clusters a frame expire, though, their labels wait longer than the
+bound above, and fresh labels for other clusters can run short. In run 027,
+four single-pixel tracks a frame ran out of labels 18 times in 21,000 frames,
+and 3.5 a frame did not in 25,000.
+
 The testbench prints ``FIGURE ops_per_frame``, the op-queue entries retired per
 27 core cycles while the queue is never empty, and ``FIGURE trigger_cycles``,
 the longest pad-to-trigger latency without contention in core cycles.
