@@ -165,7 +165,8 @@ OWN_TSIM_START_NS = 301
 # The ring run's test-mode phase runs core_clk at the tester's 40 ns (integration notes, scan
 # test), where the inputs change within 10 ns after an edge as the tester drives them.
 OWN_TSIM_ARGS = +period_ns=7.407 +record_change_ns=8.814 +reset_settle_ns=30 +test_period_ns=40
-OWN_TSIM_TESTS = workload ring shower+seed=1 shower+seed=2 directed overload+seed=3 framing reuse resets
+# The overload run, the longest by far with its 5 ms record drop phase, starts first.
+OWN_TSIM_TESTS = overload+seed=3 workload ring shower+seed=1 shower+seed=2 directed framing reuse resets
 OWN_TSIM_JOBS = 3
 # The judgement allows setup and hold misses for 30 ns after a reset is asserted: rst_n reaches
 # every reset synchronizer within 7.407 ns (its maximum delay in the working-mode constraints), a
