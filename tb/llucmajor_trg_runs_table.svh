@@ -10,13 +10,16 @@
   // After rst_n the free map is whole and nothing expires for ten frames, so the n-th fresh run
   // takes label n-1. Every 41st run from the 21st on is a five-row track, which puts flagged roots
   // on labels 20 to 225 among lone pixels. Each track must expire on its own last frame and send
-  // its record while the pixels around it are freed and another root is touched in every frame.
+  // its record, with its label as the root, while the pixels around it are freed and another root
+  // is touched in every frame.
   task automatic spread_label_cases();
     frame_t f;
     frame_t previous;
     int placed = 0;
     int spot_column = -1;
     int spot_row = -1;
+    int roots_before = root_seen.size();
+    int roots [$];
     mark_triggers();
 
     // lone pixels and tracks, in run order
@@ -55,4 +58,14 @@
                              model.fresh_labels));
     expect_model_triggers(6, "tracks spread over the labels");
     run_out();
+    for (int i = roots_before; i < root_seen.size(); i++)
+      roots.push_back(root_seen[i]);
+    roots.sort();
+    if (roots.size() != 6 || roots[0] != 20 || roots[1] != 61 || roots[2] != 102 || roots[3] != 143 || roots[4] != 184
+        || roots[5] != 225) begin
+      string text = "";
+      foreach (roots[i])
+        text = {text, $sformatf(" %0d", roots[i])};
+      report_error($sformatf("spread label case: records on root labels%s, expected 20 61 102 143 184 225", text));
+    end
   endtask
