@@ -165,9 +165,11 @@ OWN_TSIM_START_NS = 301
 # The ring run's test-mode phase runs core_clk at the tester's 40 ns (integration notes, scan
 # test), where the inputs change within 10 ns after an edge as the tester drives them.
 OWN_TSIM_ARGS = +period_ns=7.407 +record_change_ns=8.814 +reset_settle_ns=30 +test_period_ns=40
-# The overload run, the longest by far with its 5 ms record drop phase, starts first.
+# The overload run, the longest by far with its 5 ms record drop phase, starts first. It took
+# 19 minutes at each corner in run 027, so each run may take an hour instead of the usual 30 minutes.
 OWN_TSIM_TESTS = overload+seed=3 workload ring shower+seed=1 shower+seed=2 directed framing reuse resets
 OWN_TSIM_JOBS = 3
+OWN_TSIM_TIMEOUT_S = 3600
 # The judgement allows setup and hold misses for 30 ns after a reset is asserted: rst_n reaches
 # every reset synchronizer within 7.407 ns (its maximum delay in the working-mode constraints), a
 # synchronizer's output reaches every register of its domain within about one period of the
@@ -210,7 +212,7 @@ OWN_TSIM_SCRIPTS = tools/timing_sim.sh tools/timing_checks.py scripts/timing_sim
 
 timing-sim: $(OWN_NETLIST) $(OWN_TSIM)/slow.sdf $(OWN_TSIM)/fast.sdf $(OWN_TSIM_SCRIPTS)
 	TSIM_START_NS=$(OWN_TSIM_START_NS) TSIM_WINDOW_NS=$(OWN_TSIM_WINDOW_NS) TSIM_ARGS='$(OWN_TSIM_ARGS)' \
-	  scripts/timing_sim/run_all.sh $(OWN_NETLIST) $(OWN_TSIM) $(OWN_TSIM)/runs $(OWN_TSIM_JOBS) $(OWN_TSIM_TESTS)
+	  TSIM_TIMEOUT_S=$(OWN_TSIM_TIMEOUT_S) scripts/timing_sim/run_all.sh $(OWN_NETLIST) $(OWN_TSIM) $(OWN_TSIM)/runs $(OWN_TSIM_JOBS) $(OWN_TSIM_TESTS)
 
 # The scan shift through all eight chains at 25 MHz (scripts/scan_shift/scan_shift_tb.sv, on the
 # chains that make scan-shift traced) with the delays of the final layout, written from the
