@@ -54,7 +54,13 @@ tried the ring runs once more, with the same failure. Run 026
 (`runs/026_signoff_with_new_bench_cases.rst`, commit dacad69) is the latest
 plain `make signoff` from a clean clone: the same final DEF and figures as run
 024 but for the control mutants (95%), SIGNOFF OPEN with only the ring runs
-open, and every own check passed, the new bench cases included.
+open, and every own check passed, the new bench cases included. Run 027
+(`runs/027_record_drop_limit.rst`, commits 3706621 to e59c7e4), on run 026's
+build, drove RECORDS_DROPPED to its limit in the overload run, which catches
+the last surviving control mutant (20 of 20), made the bench check the root
+labels of the tracks on chosen labels, stated the sweep's record rate in the
+specification (finding B1), and tried the ring runs twice more, with the same
+failure.
 
 Release 1.1 has the layout first made in run 015 (`runs/015_no_overflow.rst`,
 commit e3f3554). It leaves out the rail stacks that crowded the parent-table
@@ -87,7 +93,7 @@ and `doc/clock_arrival.rst` are from release 1.1's layout.
 | throughput (`ops_per_frame`) | at least 27 | 27.00 | 27.00 | met |
 | trigger latency (`trigger_cycles`) | at most 22 | 16.82 | 16.82 | met |
 | coverage of lines and branches | 90% | 100% and 100% | 100% and 100% | met |
-| mutants caught | 85% and 70% | 93% (28 of 30) and 75% (15 of 20) | 93% and 75% | met; 93% and 95% (19 of 20) in runs 025 and 026 |
+| mutants caught | 85% and 70% | 93% (28 of 30) and 75% (15 of 20) | 93% and 75% | met; 93% and 100% (20 of 20) in run 027 |
 | gate-level runs on both netlists | pass | all but the ring run's test-mode phase | all but the ring run's test-mode phase | open (simulator fault) |
 | gate-level runs with the final layout's delays: nine bench runs, the scan shift and one capture (own checks) | pass | not run | pass at slow and fast (run 023) | met |
 | power at the workload (typical) | measured | 73.2 mW | 73.4 mW | |
@@ -109,13 +115,14 @@ Open:
   two items stand in `signoff/pending` as a fault of the tool, and the own check
   `make ring-netlist` stands in for them and passes. Under the release bars a
   pending item counts as failed, so the chip cannot be signed off while the
-  tool has this fault. Tried again in runs 014 to 017, 020 and 024 and in
-  six runs of `--only gatesim`, on run 016's build, in run 018
+  tool has this fault. Tried again in runs 014 to 017, 020, 024 and 026 and in
+  eight runs of `--only gatesim`, on run 016's build, in run 018
   (`runs/018_retry_and_views_probe.rst`) on run 017's, in run 023 on run
-  020's and three in run 025 on run 024's, with the command's version 1.6d: the
-  same failure each time. The own check `make timing-sim` passes the ring
-  run, test-mode phase included, on the final netlist with the layout's delays
-  at both corners (runs 021, 023, 024 and 025).
+  020's, three in run 025 on run 024's and two in run 027 on run 026's, with
+  the command's version 1.6d: the same failure each time. The own check
+  `make timing-sim` passes the ring run, test-mode phase included, on the
+  final netlist with the layout's delays at both corners (runs 021 and 023 to
+  027).
 * Gate-level runs with the final layout's delays (`make timing-sim`,
   `make timing-scan`) cover nine of the bench's ten runs and the scan shift
   with one capture edge (runs 023, 024 and 026). The second resets run is left out:
@@ -131,12 +138,13 @@ Open:
   read), since the kit's SRAM models do not act on a missed check. One capture
   edge from one random state is compared with the same run without delays; no
   test patterns have been generated and no fault coverage is claimed.
-* Three mutants of the sign-off command's draw survive (run 025), each with
+* Two mutants of the sign-off command's draw survive (run 027), each with
   its reason in `tb/README.rst`: the flag that a link carries to the
   surviving root, which the JOIN's own write sets again a few cycles later, so
-  that no run can tell it at the pins; the scan input of a scan-out
-  multiplexer, tied low in the RTL; and the value at which RECORDS_DROPPED
-  stops, which shows only after 65,535 dropped records.
+  that no run can tell it at the pins, and the scan input of a scan-out
+  multiplexer, tied low in the RTL. The bench checks label numbers only in its
+  case on chosen labels, and sees a label freed while in use only where the
+  label census runs.
 * The kit's extra DRC rules are left out of a release run of over 10,000 cells
   by the command, so run 017 did not run them. Run 019
   (`runs/019_extra_drc_rules.rst`) ran them with `--only drc` on release 1.1's
@@ -149,7 +157,10 @@ Open:
   of four isolated runs a column right after reset can empty the eight-label
   prefetch buffer, so that runs a few columns later are dropped and counted in
   LABELS_EXHAUSTED; and T7, the track test sees only the two ends of the long
-  axis, so arrival frames 1, 2, 2, 2, 1 along it pass.
+  axis, so arrival frames 1, 2, 2, 2, 1 along it pass. Finding B1 of the bench
+  is stated there too: the sweep passes at most about 4.2 records a frame, so
+  with more flagged clusters than that expiring a frame their labels are held
+  longer and fresh labels can run short (run 027).
 
 ## Building and testing
 
