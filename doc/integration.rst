@@ -395,7 +395,8 @@ stood open after the run:
   all three starts. Runs 014 to 018 used version 1.6d of the sign-off
   command, whose simulator is still the one with this fault; run 018 tried the
   two runs once more, and so did run 020, a whole run on a new machine, run
-  023, run 024 and run 026, whole runs, and run 025, with the same failure. In runs 021 and 023 the ring run, test-mode
+  023, run 024 and run 026, whole runs, and runs 025 and 027, with the same
+  failure. In runs 021 and 023 the ring run, test-mode
   phase included, passed on the final netlist with the layout's delays in the
   four-state simulator.
 * Gate-level runs with the final layout's delays (``make timing-sim`` and
@@ -410,6 +411,11 @@ stood open after the run:
   corner (``make reset-reach``). The second
   resets run is not simulated with delays, and no test patterns have been
   generated.
+* The chip sends at most 0.84 records a frame on the record port and drops the
+  rest, counted in RECORDS_DROPPED. While more than about 4.2 flagged clusters
+  a frame expire, the label table holds their labels longer than 12 frames
+  plus a sweep pass, and fresh labels for other clusters can run short, seen in
+  LABELS_EXHAUSTED (specification, label budget; run 027).
 * The sign-off command leaves the kit's extra DRC rules out at a release of over
   10,000 cells, so run 017 did not run them. Run 019 ran them on release 1.1's
   layout with ``--only drc``: no marker, beside the Pad.fR markers where a
