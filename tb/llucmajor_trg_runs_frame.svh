@@ -165,7 +165,7 @@
       model.in_reset = 0;
       for (int i = 0; i < taken; i++)
         model.beat(i == 0 || i == WINDOW_MARKER, window_bits(i), $realtime);
-      model.reset_link();
+      model.reset_link(1);
       overflow_flagged = 0;
 
       ring_wait_latched(off_tag, off_time);
@@ -196,12 +196,18 @@
       join_none
     end
 
-    // The first frame after the release is left empty, because a window frame that the core took
-    // whole stays valid and links to it, which the model does not follow.
+    // The first frame after the release has a pixel on the first window frame's pixel in column 0.
+    // That frame keeps its valid slot when the core took it whole, and with two pixels and a span
+    // of one the pair then fires; with the frame cut, neither pixel fires.
+    write_threshold(TRACK_MIN_PIXELS, 2);
+    write_threshold(TRACK_MIN_SPAN, 1);
     mark_triggers();
-    start_after_reset('0);
+    start_after_reset(set_run('0, 0, 1, 1));
     send_frame(set_run('0, 1, 12, 18));
     send_empty(1);
     wait_beats();
-    expect_model_triggers(1, "after a pixel link reset near a marker");
+    expect_model_triggers(taken == WINDOW_MARKER ? 2 : 1, "after a pixel link reset near a marker");
+    run_out();
+    write_threshold(TRACK_MIN_PIXELS, 5);
+    write_threshold(TRACK_MIN_SPAN, 5);
   endtask

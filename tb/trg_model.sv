@@ -229,6 +229,7 @@ package trg_model;
     int frame_index = 0;
     int column = -1;
     bit waiting_marker = 1;
+    bit whole_at_link_reset = 0;
     bit in_reset = 0;
     bit previous_valid = 0;
     int current_ids [COLUMNS][KEPT_RUNS];
@@ -335,6 +336,7 @@ package trg_model;
       frame_index = 0;
       column = -1;
       waiting_marker = 1;
+      whole_at_link_reset = 0;
       previous_valid = 0;
       trigger_time.delete();
       trigger_must.delete();
@@ -364,7 +366,10 @@ package trg_model;
       loose_clusters_expired = 0;
     endfunction
 
-    function void reset_link();
+    // A pixel link reset keeps the slot-valid vector. Only a caller that knows which beats the core
+    // took can say that the frame in progress was whole, and the next frame then links to it.
+    function void reset_link(bit taken_known = 0);
+      whole_at_link_reset = taken_known && !waiting_marker && column >= COLUMNS - 1;
       waiting_marker = 1;
     endfunction
 
@@ -387,7 +392,8 @@ package trg_model;
     endfunction
 
     function void new_frame(real now);
-      bit complete = !waiting_marker && column >= COLUMNS - 1;
+      bit complete = (!waiting_marker || whole_at_link_reset) && column >= COLUMNS - 1;
+      whole_at_link_reset = 0;
       previous_valid = complete;
       foreach (current_count[c]) begin
         previous_count[c] = complete ? current_count[c] : 0;
