@@ -116,3 +116,19 @@ reason = "the flip-flops are swapped for scan flip-flops after the floorplan and
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches that the scan stitching puts where a chain passes from one clock tree to another, open while the earlier tree's clock is low, so the later flip-flop takes the bit half a cycle late and shifting holds under skew"
+
+# faults that the bench must catch, each found by a case written for it
+[[fault]]
+name = "records_dropped_limit"
+patch = "tests/cases/faults/records_dropped_limit.patch"
+fails = "bench:run/test=overload,seed=3"
+
+[[fault]]
+name = "record_root_bit"
+patch = "tests/cases/faults/record_root_bit.patch"
+fails = "bench:run/test=directed"
+
+[[fault]]
+name = "link_reset_clears_slots"
+patch = "tests/cases/faults/link_reset_clears_slots.patch"
+fails = "bench:run/test=resets"
