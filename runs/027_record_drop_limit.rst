@@ -163,12 +163,53 @@ The overload run took 19 minutes at each corner, against about 20 s before, so
 it now starts first and each run may take an hour (commits 21de440 and
 e59c7e4).
 
+A frame kept across a pixel link reset
+--------------------------------------
+
+A pixel link reset leaves the slot-valid vector alone, so a frame that the core
+took whole before it stays valid and the next frame links to it. The model
+took every frame in progress at a link reset as cut, and the bench sent an
+empty frame after the release so that the difference never showed. In the
+resets run's cases near a marker the bench knows from RUNS which beats the core
+took, and there the model now keeps the slot valid (commit c95b7b1). The last
+case gives 20 beats on the RTL, the first window frame whole, and the frame
+after its release now carries a pixel on that frame's pixel in column 0, with
+both thresholds lowered to 2 pixels and a span of 1, so the pair must fire. A
+copy of the RTL that clears the slot-valid vector when the core resynchronizes
+after the reset passed all ten runs at commit 47ee5f1 and fails both resets
+runs now:
+
+.. code-block:: text
+
+   375000.000 ns: error: no trigger for the beat at 373842.500 ns
+   378500.000 ns: error: missing record: count 2 frames 201..202 axis0 0..0 axis1 11..11 ...
+
+Faults planted by the sign-off command
+--------------------------------------
+
+The three bugs above are now patches in ``tests/cases/faults``, each with the
+bench run that must fail, under ``[[fault]]`` in the sign-off configuration
+(commit 4f2b7d0). From 11:03:47 to 11:07:35 UTC, at that commit on run 026's
+build:
+
+.. code-block:: text
+
+   signoff run signoff/llucmajor_trg.toml -j 4 --only faults
+   PASS  faults       3 of 3 items passed, 228 s
+   records_dropped_limit    caught by bench:run/test=overload,seed=3: BENCH FAIL: 6 errors, after:
+                            5187761.000 ns: error: RECORDS_DROPPED reads fff4 with over 65735 ...
+   link_reset_clears_slots  caught by bench:run/test=resets: BENCH FAIL: 2 errors, after:
+                            375000.000 ns: error: no trigger for the beat at 373842.500 ns
+   record_root_bit          caught by bench:run/test=directed: BENCH FAIL: 1 errors, after:
+                            10517.060 ns: error: spread label case: records on root labels 21 60 ...
+
 What was not done
 -----------------
 
 No whole sign-off was run in this record, and the layout checks, timing and
 the other own checks were not repeated, since none of their inputs changed.
-Survivors 17 and 30 stay, with their reasons in ``tb/README.rst``. The other
-bench weaknesses listed there stay: a label freed while in use is seen only
-where the census runs, and the model takes a frame that was whole at a pixel
-link reset as cut.
+Survivors 17 and 30 stay, with their reasons in ``tb/README.rst``. The bench
+weaknesses listed there stay: labels are checked by number only in the case on
+chosen labels, and a label freed while in use is seen only where the census
+runs. The function groups and the runs with delays above ran before the last
+two bench changes, which come into run 028, a whole sign-off at commit 4f2b7d0.

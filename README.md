@@ -58,9 +58,11 @@ open, and every own check passed, the new bench cases included. Run 027
 (`runs/027_record_drop_limit.rst`, commits 3706621 to e59c7e4), on run 026's
 build, drove RECORDS_DROPPED to its limit in the overload run, which catches
 the last surviving control mutant (20 of 20), made the bench check the root
-labels of the tracks on chosen labels, stated the sweep's record rate in the
-specification (finding B1), and tried the ring runs twice more, with the same
-failure.
+labels of the tracks on chosen labels and follow a frame kept across a pixel
+link reset, stated the sweep's record rate in the specification (finding B1),
+and tried the ring runs twice more, with the same failure. The three bugs that
+these cases were written for are planted by the sign-off command as faults
+(`tests/cases/faults`), and each fails its bench run.
 
 Release 1.1 has the layout first made in run 015 (`runs/015_no_overflow.rst`,
 commit e3f3554). It leaves out the rail stacks that crowded the parent-table
