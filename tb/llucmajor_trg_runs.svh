@@ -858,8 +858,9 @@
   // RECORDS_DROPPED stops at 0xffff. With both thresholds at 1 a single pixel is a track, so
   // isolated pixels, four and three in turn, expire as 3.5 records a frame, while the record port
   // sends one in 32 core cycles. The sweep asks for one record at a time, which holds the chip to
-  // about 4.2 records a frame, and at 4 a frame the labels ran short a few times in 21,000 frames. The phase only counts its records, and
-  // rec_trigger is disabled because the triggers would come faster than the pin can show them.
+  // about 4.2 records a frame, and at 4 a frame the labels ran short a few times in 21,000 frames.
+  // The phase only counts its records, and rec_trigger is disabled because the triggers would come
+  // faster than the pin can show them.
   task automatic record_drop_limit();
     frame_t f;
     frame_t previous;
