@@ -154,9 +154,9 @@ with its new phase at both corners:
 
 .. code-block:: text
 
-   overload_seed_3-slow  TSIM PASS: BENCH PASS, 19269 timing-check violations, none outside the
+   overload_seed_3-slow  TSIM PASS: BENCH PASS, 50926 timing-check violations, none outside the
                          synchronizers after 301 ns but within 30 ns after a reset assertion
-   overload_seed_3-fast  TSIM PASS: BENCH PASS, 50926 timing-check violations, (the same)
+   overload_seed_3-fast  TSIM PASS: BENCH PASS, 19269 timing-check violations, (the same)
    (the other sixteen runs: TSIM PASS, as in run 026)
 
 The overload run took 19 minutes at each corner, against about 20 s before, so
