@@ -55,7 +55,7 @@ tried the ring runs once more, with the same failure. Run 026
 signoff` from a clean clone, gave the same final DEF and figures as run 024
 but for the control mutants (95%), SIGNOFF OPEN with only the ring runs open,
 and every own check passed, the new bench cases included. Run 027
-(`runs/027_record_drop_limit.rst`, commits 3706621 to e59c7e4), on run 026's
+(`runs/027_record_drop_limit.rst`, commits 3706621 to 4f2b7d0), on run 026's
 build, drove RECORDS_DROPPED to its limit in the overload run, which catches
 the last surviving control mutant (20 of 20), made the bench check the root
 labels of the tracks on chosen labels and follow a frame kept across a pixel
@@ -179,7 +179,8 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks, 
 through global and detailed placement with its checks, the equivalence of the
 placed netlist with the RTL, the sign-off command's early check on the placed
 DEF, and the floorplan and scan check, and prints a count of the steps (7 steps,
-about 8 minutes). Other targets: `make bench`, `make place`, `make gds`,
+about 7 minutes; 6 minutes 35 seconds from a clean clone of commit 9cf957a with an
+empty HOME). Other targets: `make bench`, `make place`, `make gds`,
 `make views` (GDS, LEF, Liberty at each corner, netlist, SPEF, SDC),
 `make layout-picture`, `make signoff` (everything from a clean checkout to GDS
 and views, then the sign-off command, which also plants the bugs of
