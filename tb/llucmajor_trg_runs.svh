@@ -971,6 +971,11 @@
     stopped_after_last_column();
     stopped_core_overflow();
 
+    // labels of cut frames, dropped columns and link resets come back before any core reset
+    clear_status();
+    label_census("framing");
+    check_counters("framing census");
+
     // a pixel clock far above the core's rate overflows the FIFO; a core soft reset recovers
     send_frame('0);
     wait_beats();
