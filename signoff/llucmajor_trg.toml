@@ -132,3 +132,8 @@ fails = "bench:run/test=directed"
 name = "link_reset_clears_slots"
 patch = "tests/cases/faults/link_reset_clears_slots.patch"
 fails = "bench:run/test=resets"
+
+[[fault]]
+name = "link_reset_loses_label"
+patch = "tests/cases/faults/link_reset_loses_label.patch"
+fails = "bench:run/test=framing"
