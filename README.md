@@ -67,7 +67,10 @@ these cases were written for are planted by the sign-off command as faults
 plain `make signoff` from a clean clone: the same final DEF and figures as run
 026 but for the control mutants (100%), SIGNOFF OPEN with 30 groups passed and
 only the ring runs open, the planted faults caught, and every own check
-passed.
+passed. Run 029 (`runs/029_framing_census.rst`, commits 829f19f and 9a0652d),
+on run 028's build, tried the ring runs once more, with the same failure, and
+gave the framing run a label census, which catches a label lost at each pixel
+link reset, now a fourth planted fault.
 
 Release 1.1 has the layout first made in run 015 (`runs/015_no_overflow.rst`,
 commit e3f3554). It leaves out the rail stacks that crowded the parent-table
@@ -123,9 +126,10 @@ Open:
   `make ring-netlist` stands in for them and passes. Under the release bars a
   pending item counts as failed, so the chip cannot be signed off while the
   tool has this fault. Tried again in runs 014 to 017, 020, 024, 026 and 028 and in
-  eight runs of `--only gatesim`, on run 016's build, in run 018
+  nine runs of `--only gatesim`, on run 016's build, in run 018
   (`runs/018_retry_and_views_probe.rst`) on run 017's, in run 023 on run
-  020's, three in run 025 on run 024's and two in run 027 on run 026's, with
+  020's, three in run 025 on run 024's, two in run 027 on run 026's and one
+  in run 029 on run 028's, with
   the command's version 1.6d: the same failure each time. The own check
   `make timing-sim` passes the ring run, test-mode phase included, on the
   final netlist with the layout's delays at both corners (runs 021 and 023 to
