@@ -395,12 +395,12 @@ stood open after the run:
   all three starts. Runs 014 to 018 used version 1.6d of the sign-off
   command, whose simulator is still the one with this fault; run 018 tried the
   two runs once more, and so did run 020, a whole run on a new machine, run
-  023, runs 024, 026 and 028, whole runs, and runs 025 and 027, with the same
+  023, runs 024, 026, 028 and 030, whole runs, and runs 025, 027 and 029, with the same
   failure. In runs 021 and 023 the ring run, test-mode
   phase included, passed on the final netlist with the layout's delays in the
   four-state simulator.
 * Gate-level runs with the final layout's delays (``make timing-sim`` and
-  ``make timing-scan``, runs 023, 024, 026 and 028) cover nine of the bench's ten runs and the scan
+  ``make timing-scan``, runs 023, 024, 026, 028 and 030) cover nine of the bench's ten runs and the scan
   shift through the eight chains at 25 MHz with one capture edge, whose bits
   equal those of the same run without delays: all pass at the slow corner with the
   longest delays and at the fast corner with the shortest, the ring run's

@@ -63,14 +63,18 @@ link reset, stated the sweep's record rate in the specification (finding B1),
 and tried the ring runs twice more, with the same failure. The three bugs that
 these cases were written for are planted by the sign-off command as faults
 (`tests/cases/faults`), and each fails its bench run. Run 028
-(`runs/028_signoff_with_planted_faults.rst`, commit 4f2b7d0) is the latest
+(`runs/028_signoff_with_planted_faults.rst`, commit 4f2b7d0) was a
 plain `make signoff` from a clean clone: the same final DEF and figures as run
 026 but for the control mutants (100%), SIGNOFF OPEN with 30 groups passed and
 only the ring runs open, the planted faults caught, and every own check
 passed. Run 029 (`runs/029_framing_census.rst`, commits 829f19f and 9a0652d),
 on run 028's build, tried the ring runs once more, with the same failure, and
 gave the framing run a label census, which catches a label lost at each pixel
-link reset, now a fourth planted fault.
+link reset, now a fourth planted fault. Run 030
+(`runs/030_signoff_with_framing_census.rst`, commit 9a0652d) is the latest
+plain `make signoff` from a clean clone: the same final DEF and figures as run
+028, SIGNOFF OPEN with 30 groups passed and only the ring runs open, the four
+planted faults caught, and every own check passed.
 
 Release 1.1 has the layout first made in run 015 (`runs/015_no_overflow.rst`,
 commit e3f3554). It leaves out the rail stacks that crowded the parent-table
@@ -103,7 +107,7 @@ and `doc/clock_arrival.rst` are from release 1.1's layout.
 | throughput (`ops_per_frame`) | at least 27 | 27.00 | 27.00 | met |
 | trigger latency (`trigger_cycles`) | at most 22 | 16.82 | 16.82 | met |
 | coverage of lines and branches | 90% | 100% and 100% | 100% and 100% | met |
-| mutants caught | 85% and 70% | 93% (28 of 30) and 75% (15 of 20) | 93% and 75% | met; 93% and 100% (20 of 20) in runs 027 and 028 |
+| mutants caught | 85% and 70% | 93% (28 of 30) and 75% (15 of 20) | 93% and 75% | met; 93% and 100% (20 of 20) in runs 027, 028 and 030 |
 | gate-level runs on both netlists | pass | all but the ring run's test-mode phase | all but the ring run's test-mode phase | open (simulator fault) |
 | gate-level runs with the final layout's delays: nine bench runs, the scan shift and one capture (own checks) | pass | not run | pass at slow and fast (run 023) | met |
 | power at the workload (typical) | measured | 73.2 mW | 73.4 mW | |
@@ -125,18 +129,18 @@ Open:
   two items stand in `signoff/pending` as a fault of the tool, and the own check
   `make ring-netlist` stands in for them and passes. Under the release bars a
   pending item counts as failed, so the chip cannot be signed off while the
-  tool has this fault. Tried again in runs 014 to 017, 020, 024, 026 and 028 and in
+  tool has this fault. Tried again in runs 014 to 017, 020, 024, 026, 028 and 030 and in
   nine runs of `--only gatesim`, on run 016's build, in run 018
   (`runs/018_retry_and_views_probe.rst`) on run 017's, in run 023 on run
   020's, three in run 025 on run 024's, two in run 027 on run 026's and one
   in run 029 on run 028's, with
   the command's version 1.6d: the same failure each time. The own check
   `make timing-sim` passes the ring run, test-mode phase included, on the
-  final netlist with the layout's delays at both corners (runs 021 and 023 to
-  028).
+  final netlist with the layout's delays at both corners (runs 021, 023 to
+  028 and 030).
 * Gate-level runs with the final layout's delays (`make timing-sim`,
   `make timing-scan`) cover nine of the bench's ten runs and the scan shift
-  with one capture edge (runs 023, 024, 026 and 028). The second resets run is left out:
+  with one capture edge (runs 023, 024, 026, 028 and 030). The second resets run is left out:
   it differs from the first only in the random start, and here every register
   starts at 0. The judgement
   allows setup and hold misses up to 30 ns after a reset assertion; the resets
@@ -194,9 +198,9 @@ current density, scan shift, the views against the flat layout, the ring
 run on both netlists, the strict antenna check with its test, and nine bench
 runs and the scan shift and capture with the layout's delays with their tests,
 and the reach of a reset assertion against their window;
-52 minutes after the sign-off command in run 028, whose DRC with the kit's
-extra rules took 70 minutes there, a plain run, and 22 without them in run
-017, a release run; the whole of run 028 took 2 hours 14 minutes) and `make
+50 minutes after the sign-off command in run 030, whose DRC with the kit's
+extra rules took 66 minutes there, a plain run, and 22 without them in run
+017, a release run; the whole of run 030 took 2 hours 6 minutes) and `make
 model` (the two protocol models, outside CI).
 
 The tools that the project needs, beyond the IHP SG13G2 kit and
