@@ -85,6 +85,12 @@ the slow corner and from 3,244 to 3,283 at the fast one, all inside the allowed
 window after a reset assertion. The own checks took 50 minutes after the sign-off command, and the
 whole run 2 hours 6 minutes.
 
+After the run, at 16:14 UTC with nothing else running, ``tb/run_bench.sh`` ran
+the bench's ten runs at commit 23bdf84 in 31 s of simulation, the framing run in
+3.1 s; the bench took 41 s inside the sign-off command, where other groups
+share the machine. A clean clone of commit 23bdf84 then passed CI (``.ci/run``
+with an empty HOME): 7 passed, 0 failed, in 407 s.
+
 What this run shows
 -------------------
 
