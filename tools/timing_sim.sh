@@ -6,7 +6,8 @@
 #   min|max  which delays of the SDF's triples the run takes
 # Environment: TSIM_START_NS (first release of rst_n in the bench), TSIM_WINDOW_NS (how long after
 # a reset assertion or a fast pix_clk stretch the judgement allows timing checks), TSIM_TIMEOUT_S,
-# TSIM_SIMULATOR (default poppy), TSIM_STOP_NS (end the run early; for the check's own test).
+# TSIM_SIMULATOR (default poppy), TSIM_STOP_NS (end the run early; for the check's own test),
+# TSIM_INITREG (the registers' start: 0, the default, or random:SEED).
 set -u
 
 netlist=$1
@@ -27,6 +28,12 @@ case $delays in
   min|max) ;;
   *) echo "TSIM the delays must be min or max, not $delays"; exit 1 ;;
 esac
+initreg=${TSIM_INITREG:-0}
+case $initreg in
+  0|random:[0-9]*) ;;
+  *) echo "TSIM the start must be 0 or random:SEED, not $initreg"; exit 1 ;;
+esac
+echo "TSIM start: $initreg"
 
 # The kit's SRAM models are used, not the project's own in sim/: they carry the kit's timing
 # checks with the conditions of its Liberty (an address check only at an edge where the port
@@ -53,11 +60,11 @@ if [ -n "${TSIM_STOP_NS:-}" ]; then
   stop=(-timeout "$((TSIM_STOP_NS * 1000))")
 fi
 
-# Every register starts at 0; the runs from random starts are the zero-delay gate-level runs.
-# Notifiers act, so a missed check makes the register unknown.
+# Every register starts at 0 unless TSIM_INITREG draws a random start. Notifiers act, so a missed
+# check makes the register unknown.
 timeout "$limit_s" "$simulator" sim --timescale 1ns/1ps --threads 4 --seed 1 -I tb -f "$out/files.f" \
   --top llucmajor_trg_tb --top tsim_events -sdf "$delays:llucmajor_trg_tb.dut=$out/checks.sdf" -sdf_macro none \
-  -tchk_report "$out/checks.txt" -initreg 0 "${stop[@]}" "+test=$test" "$@" > "$out/run.log" 2>&1
+  -tchk_report "$out/checks.txt" -initreg "$initreg" "${stop[@]}" "+test=$test" "$@" > "$out/run.log" 2>&1
 code=$?
 echo "$code" > "$out/exit"
 
