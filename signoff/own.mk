@@ -152,9 +152,9 @@ antenna-strict: $(OWN_GDS) scripts/antenna_strict/antenna_strict.sh scripts/ante
 # Gate-level runs of the bench on the final netlist with the cell and wire delays of the final
 # layout: each run at the slow corner with the longest delays and at the fast corner with the
 # shortest, three at a time at four threads each. tools/timing_sim.sh runs and judges each one.
-# Every run of the bench is here but the second resets run, which differs from the first only in
-# the simulator's random start and seed: the resets run draws no random number, and here every
-# register starts at 0 (run 023 gave the two the same log).
+# Every run of the bench is here. The two runs that tb/run_bench.sh starts from random register
+# values (shower with seed 2 and the second resets run) start from random values here too, with
+# the simulator's own draw from seeds 7 and 11; the others start from 0.
 OWN_TSIM = $(OWN_OUT)/timing_sim
 # The bench's first rst_n pulse starts at 1 ns and lasts 300 ns.
 OWN_TSIM_START_NS = 301
@@ -167,7 +167,8 @@ OWN_TSIM_START_NS = 301
 OWN_TSIM_ARGS = +period_ns=7.407 +record_change_ns=8.814 +reset_settle_ns=30 +test_period_ns=40
 # The overload run, the longest by far with its 5 ms record drop phase, starts first. It took
 # 19 minutes at each corner in run 027, so each run may take an hour instead of the usual 30 minutes.
-OWN_TSIM_TESTS = overload+seed=3 workload ring shower+seed=1 shower+seed=2 directed framing reuse resets
+OWN_TSIM_TESTS = overload+seed=3 workload ring shower+seed=1 shower+seed=2+start=random:7 directed \
+  framing reuse resets resets+seed=5+start=random:11
 OWN_TSIM_JOBS = 3
 OWN_TSIM_TIMEOUT_S = 3600
 # The judgement allows setup and hold misses for 30 ns after a reset is asserted: rst_n reaches

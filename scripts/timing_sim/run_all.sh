@@ -3,7 +3,8 @@
 # each run and judged by tools/timing_sim.sh; prints every judgement and fails if any run fails.
 # usage: scripts/timing_sim/run_all.sh NETLIST SDF_DIR OUT_DIR JOBS RUN...
 #   SDF_DIR  holds slow.sdf (its longest delays are taken) and fast.sdf (its shortest)
-#   RUN      a test and its own plusargs joined by '+', such as workload or shower+seed=2
+#   RUN      a test and its own plusargs joined by '+', such as workload or shower+seed=2; an
+#            element start=random:SEED gives the run a random start of the registers
 # Environment: as tools/timing_sim.sh, and TSIM_ARGS, the plusargs of every run.
 set -u
 
@@ -19,10 +20,16 @@ names=()
 run_one() {
   local run=$1 corner=$2 delays=$3 name=$4
   local test=${run%%+*}
-  local own=()
-  [ "$run" != "$test" ] && IFS='+' read -r -a own <<< "${run#*+}"
-  tools/timing_sim.sh "$netlist" "$sdf_dir/$corner.sdf" "$delays" "$out/$name" "$test" \
-    "${own[@]/#/+}" ${TSIM_ARGS:-} > "$out/$name.txt" 2>&1
+  local elements=() plusargs=() start=0
+  [ "$run" != "$test" ] && IFS='+' read -r -a elements <<< "${run#*+}"
+  for element in "${elements[@]}"; do
+    case $element in
+      start=*) start=${element#start=} ;;
+      *) plusargs+=("+$element") ;;
+    esac
+  done
+  TSIM_INITREG=$start tools/timing_sim.sh "$netlist" "$sdf_dir/$corner.sdf" "$delays" "$out/$name" "$test" \
+    "${plusargs[@]}" ${TSIM_ARGS:-} > "$out/$name.txt" 2>&1
   echo $? > "$out/$name.status"
 }
 
@@ -30,7 +37,7 @@ for run in "$@"; do
   for corner in slow fast; do
     delays=max
     [ "$corner" = fast ] && delays=min
-    name=$(echo "$run" | tr '+=' '__')-$corner
+    name=$(echo "$run" | tr '+=:' '___')-$corner
     names+=("$name")
     rm -f "$out/$name.status"
     while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
