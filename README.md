@@ -74,7 +74,12 @@ link reset, now a fourth planted fault. Run 030
 (`runs/030_signoff_with_framing_census.rst`, commit 9a0652d) is the latest
 plain `make signoff` from a clean clone: the same final DEF and figures as run
 028, SIGNOFF OPEN with 30 groups passed and only the ring runs open, the four
-planted faults caught, and every own check passed.
+planted faults caught, and every own check passed. Run 031
+(`runs/031_random_start_with_delays.rst`, commits 6ff77fd and 6cea18c), on
+run 030's build, tried the ring runs once more, with the same failure, and ran
+the two bench runs that start from random register values with the layout's
+delays from a random start too; both pass at both corners, so `make
+timing-sim` now covers all ten runs of the bench.
 
 Release 1.1 has the layout first made in run 015 (`runs/015_no_overflow.rst`,
 commit e3f3554). It leaves out the rail stacks that crowded the parent-table
@@ -130,19 +135,20 @@ Open:
   `make ring-netlist` stands in for them and passes. Under the release bars a
   pending item counts as failed, so the chip cannot be signed off while the
   tool has this fault. Tried again in runs 014 to 017, 020, 024, 026, 028 and 030 and in
-  nine runs of `--only gatesim`, on run 016's build, in run 018
+  ten runs of `--only gatesim`, on run 016's build, in run 018
   (`runs/018_retry_and_views_probe.rst`) on run 017's, in run 023 on run
   020's, three in run 025 on run 024's, two in run 027 on run 026's and one
-  in run 029 on run 028's, with
+  in run 029 on run 028's and one in run 031 on run 030's, with
   the command's version 1.6d: the same failure each time. The own check
   `make timing-sim` passes the ring run, test-mode phase included, on the
   final netlist with the layout's delays at both corners (runs 021, 023 to
   028 and 030).
 * Gate-level runs with the final layout's delays (`make timing-sim`,
   `make timing-scan`) cover nine of the bench's ten runs and the scan shift
-  with one capture edge (runs 023, 024, 026, 028 and 030). The second resets run is left out:
-  it differs from the first only in the random start, and here every register
-  starts at 0. The judgement
+  with one capture edge (runs 023, 024, 026, 028 and 030), all from registers
+  at 0. Run 031 added the second resets run and gave it and the shower run with
+  seed 2 a random start, as in the bench, and both pass at both corners on
+  run 030's build; a whole run of all ten has not been made yet. The judgement
   allows setup and hold misses up to 30 ns after a reset assertion; the resets
   and framing runs have 1,182 such misses at the two corners, each 1.7 to
   10.8 ns after an assertion of its own run. The own check `make reset-reach`
@@ -195,8 +201,8 @@ and views, then the sign-off command, which also plants the bugs of
 `tests/cases/faults` in copies of the project, and the own checks;
 `SIGNOFF_FLAGS=--release` applies the release bars), `make own-checks` (clock arrival, hold buffers,
 current density, scan shift, the views against the flat layout, the ring
-run on both netlists, the strict antenna check with its test, and nine bench
-runs and the scan shift and capture with the layout's delays with their tests,
+run on both netlists, the strict antenna check with its test, and the ten bench
+runs (nine up to run 030) and the scan shift and capture with the layout's delays with their tests,
 and the reach of a reset assertion against their window;
 50 minutes after the sign-off command in run 030, whose DRC with the kit's
 extra rules took 66 minutes there, a plain run, and 22 without them in run
