@@ -44,3 +44,4 @@ run,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 029,"sign-off (--only gatesim; --only faults)",9a0652d,,,,,,,"on run 028's build: the ring runs failed again under the sign-off command; the fast Liberty view is unchanged without set_driving_cell; a label census in the framing run catches a label lost at each pixel link reset, planted as a fourth fault (4 of 4 caught)"
 030,sign-off (whole),9a0652d,0.252,0.0,0.119,0,0,1331458,"SIGNOFF OPEN from a clean clone: same final DEF as runs 015 to 017, 020, 024, 026 and 028; only the ring runs open (simulator fault; tried again); the four planted faults each fail their bench run, the framing census included; own checks pass, the framing run with delays with its census"
 031,"sign-off (--only gatesim) and own check timing-sim, two runs",6cea18c,,,,,,,"on run 030's build: the ring runs failed again under the sign-off command; the shower run with seed 2 and the second resets run pass with delays from a random start at both corners, with the same checks after the first release as from 0; timing-sim now has all ten bench runs"
+032,sign-off (whole),861468c,0.252,0.0,0.119,0,0,1331458,"SIGNOFF OPEN from a clean clone: same final DEF as runs 015 to 017, 020, 024, 026, 028 and 030; only the ring runs open (simulator fault; tried again); the four planted faults each fail their bench run; own checks pass, all ten bench runs with delays, two from a random start"
