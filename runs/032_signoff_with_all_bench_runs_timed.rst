@@ -94,3 +94,7 @@ build folder, and the sign-off command and every own check pass on it but for
 the two ring runs, which stay open as a fault of the command's simulator. The
 chip is still not signed off. No release run (``--release``) was made of this
 commit; release 1.1 stays commit 1baf805.
+
+After the run, a clean clone of commit bb81fb1, which records it, passed CI
+(``.ci/run`` with an empty HOME) from 18:51:24 to 18:58:20 UTC: 7 passed, 0
+failed.

@@ -197,7 +197,7 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks, 
 through global and detailed placement with its checks, the equivalence of the
 placed netlist with the RTL, the sign-off command's early check on the placed
 DEF, and the floorplan and scan check, and prints a count of the steps (7 steps,
-about 7 minutes; 6 minutes 47 seconds from a clean clone of commit 23bdf84 with an
+about 7 minutes; 6 minutes 56 seconds from a clean clone of commit bb81fb1 with an
 empty HOME). Other targets: `make bench`, `make place`, `make gds`,
 `make views` (GDS, LEF, Liberty at each corner, netlist, SPEF, SDC),
 `make layout-picture`, `make signoff` (everything from a clean checkout to GDS
