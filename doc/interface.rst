@@ -96,17 +96,17 @@ bits       request
 =========  ================================================================
 31         1: write, 0: read
 30:24      register address
-23:16      zero
+23:16      zero (ignored)
 15:0       write data (ignored for a read)
 =========  ================================================================
 
 The response has the same layout: bit 31 and the address of the request it
-answers, and in bits 15:0 the register's value just after the request was
-carried out (for a write to STATUS, the flags left after clearing; for a
-read-only or unlisted address, its value as read). The board shifts 32 bits,
-raises ``ring_latch`` for one edge, and reads the response while it shifts the
-next request in, so a frame is 33 edges and latch edges are at least 33 edges
-apart. The first response after reset reads as zero. The ring domain leaves
+answers, zero in bits 23:16, and in bits 15:0 the register's value just after
+the request was carried out (for a write to STATUS, the flags left after
+clearing; for a read-only or unlisted address, its value as read). The board
+shifts 32 bits, raises ``ring_latch`` for one edge, and reads the response
+while it shifts the next request in, so a frame is 33 edges and latch edges
+are at least 33 edges apart. The first response after reset reads as zero. The ring domain leaves
 reset two ``ring_clk`` edges after ``rst_n`` rises; those edges do not shift.
 
 ========  ====================  ======  ======  ===============================================
@@ -146,8 +146,18 @@ address   register              access  reset   meaning
 Counters are 16 bits and stop at 0xffff. The core soft reset clears them and
 STATUS, and sets FREE_LOW_WATER to 256; the ring registers CONTROL,
 TRACK_MIN_PIXELS and TRACK_MIN_SPAN keep their values, and only ``rst_n``
-resets them. Addresses not listed read as zero and ignore writes. In test
-mode bits 8 and 9 of CONTROL have no effect.
+resets them. Addresses not listed read as zero and ignore writes, and so do
+the bits that a register does not define (CONTROL bits 7:2 and 15:10, bits
+15:10 of TRACK_MIN_PIXELS, 15:6 of TRACK_MIN_SPAN and 15:6 of STATUS). In
+test mode bits 8 and 9 of CONTROL are written and read back as usual but have
+no effect.
+
+TRIGGERS counts the pulses that ``rec_trigger`` sends, so it stands still
+while CONTROL bit 0 is clear, although a track found then is still flagged
+and its record sent. A write of one can't clear STATUS bit 3 until a core
+or pixel link reset has ended the FIFO overflow. A core soft reset clears the
+bit too, while after a pixel link reset it stays set until a write of one
+clears it.
 
 Meeting requests
 ----------------

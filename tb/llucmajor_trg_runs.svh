@@ -1027,6 +1027,7 @@
     core_clock_held = 0;
     fifo_room = -1;
     overflow_flagged = 1;
+    overflow_held = 1;
     #(30.0 * core_period);
     for (int i = 0; i < 3; i++)
       push_beat(1'b0, 22'h0);
@@ -1044,7 +1045,7 @@
     off_tag = ring_submit(1'b1, CONTROL, control_value);
     ring_wait_latched(on_tag, on_time);
     model.reset_link();
-    overflow_flagged = 0;
+    overflow_held = 0;
     #(100.0);
     free_run_until = 1.0e18;
     #(1000.0);
@@ -1083,7 +1084,8 @@
     run_out();
     check_counters("core clock held");
 
-    // STATUS bit 3 stays set when written with one until a pixel link reset, and clears after it
+    // STATUS bit 3 stays set when written with one until a pixel link reset, and after it until
+    // a write of one clears it
     write_register(STATUS, 16'h0008, answer);
     if (answer[3] !== 1'b1)
       report_error($sformatf("writing one to STATUS bit 3 before a pixel link reset answers %04h", answer));
@@ -1091,9 +1093,13 @@
     soft_reset(0, 1);
     start_after_reset('0);
     run_out();
+    read_register(STATUS, answer);
+    if (answer[3] !== 1'b1)
+      report_error($sformatf("STATUS reads %04h after a pixel link reset, expected bit 3 still set", answer));
     write_register(STATUS, 16'h0008, answer);
     if (answer[3] !== 1'b0)
       report_error($sformatf("writing one to STATUS bit 3 after a pixel link reset answers %04h", answer));
+    overflow_flagged = 0;
     check_counters("pixel link reset after the FIFO overflow");
   endtask
 
@@ -1151,6 +1157,24 @@
       write_threshold(TRACK_MIN_SPAN, SPAN_VALUES[i]);
       expect_register(TRACK_MIN_SPAN, 16'(SPAN_VALUES[i]), "read back");
     end
+
+    // bits that a register does not define, and bits 23:16 of a request
+    write_control(16'h0001, 16'hfcfc, 8'hff);
+    expect_register(CONTROL, 16'h0001, "undefined bits written");
+    write_control(16'h0003, 16'hfcfc, 8'h5a);
+    write_threshold(TRACK_MIN_PIXELS, 682, 16'hfc00, 8'ha5);
+    expect_register(TRACK_MIN_PIXELS, 16'd682, "undefined bits written");
+    write_threshold(TRACK_MIN_PIXELS, 5, 16'hfc00, 8'h01);
+    write_threshold(TRACK_MIN_SPAN, 42, 16'hffc0, 8'h80);
+    expect_register(TRACK_MIN_SPAN, 16'd42, "undefined bits written");
+    write_threshold(TRACK_MIN_SPAN, 5, 16'hffc0, 8'h3c);
+    tags.push_back(ring_submit(1'b0, ID, 16'hffff, 1, 8'hff));
+    tags.push_back(ring_submit(1'b0, TRACK_MIN_PIXELS, 16'hffff, 1, 8'h7e));
+    ring_wait(tags[0], answer);
+    ring_wait(tags[1], answer);
+    if (answer !== 16'd5)
+      report_error($sformatf("read of TRACK_MIN_PIXELS with bits 23:16 set answers %04h", answer));
+    tags.delete();
 
     // some traffic, so that counters hold values
     send_frame(set_run('0, 4, 2, 8));
@@ -1213,6 +1237,11 @@
     write_register(STATUS, 16'h0000, answer);
     if (answer !== 16'h0030)
       report_error($sformatf("writing zero to STATUS answers %04h", answer));
+    tags.push_back(ring_submit(1'b1, STATUS, 16'hffc0, 1, 8'hff));
+    ring_wait(tags[0], answer);
+    tags.delete();
+    if (answer !== 16'h0030)
+      report_error($sformatf("writing ones to the undefined bits of STATUS answers %04h", answer));
     write_register(STATUS, 16'h0010, answer);
     if (answer !== 16'h0020)
       report_error($sformatf("clearing STATUS bit 4 answers %04h", answer));
@@ -1350,10 +1379,14 @@
     #(50.0 * core_period);
     test_mode_counters("test mode");
     on_tag = ring_submit(1'b1, CONTROL, control_value | CORE_SOFT_RESET | PIXEL_LINK_RESET);
-    ring_answer_free[on_tag] = 1;
     for (int i = 0; i < 6; i++)
       void'(ring_submit(1'b0, ID, 16'h0));
     core_rate_frames(12);
+    ring_wait(on_tag, answer);
+    if (answer !== (control_value | CORE_SOFT_RESET | PIXEL_LINK_RESET))
+      report_error($sformatf("test mode: CONTROL write of %04h answers %04h", control_value | CORE_SOFT_RESET |
+                             PIXEL_LINK_RESET, answer));
+    expect_register(CONTROL, control_value | CORE_SOFT_RESET | PIXEL_LINK_RESET, "test mode, bits 8 and 9 held");
     write_register(CONTROL, control_value, answer);
     if (answer !== control_value)
       report_error($sformatf("test mode: CONTROL write of %04h answers %04h", control_value, answer));
@@ -1581,7 +1614,7 @@
     ring_wait_latched(on_tag, on_time);
     model.in_reset = 1;
     model.reset_link();
-    overflow_flagged = 0;
+    overflow_held = 0;
     ring_wait_latched(off_tag, off_time);
     reset_allowance = off_time + 3.0 * core_period + 2.0 * pixel_period;
     beat_queue.delete();

@@ -166,7 +166,7 @@
       for (int i = 0; i < taken; i++)
         model.beat(i == 0 || i == WINDOW_MARKER, window_bits(i), $realtime);
       model.reset_link(1);
-      overflow_flagged = 0;
+      overflow_held = 0;
 
       ring_wait_latched(off_tag, off_time);
       reset_allowance = off_time + 3.0 * core_period + 2.0 * pixel_period;

@@ -202,10 +202,11 @@ module llucmajor_trg_tb;
   bit ring_parked = 0;
   real ring_next_edge = -1.0;
 
-  function automatic int ring_submit(logic write, logic [6:0] address, logic [15:0] data, bit shift = 1);
+  function automatic int ring_submit(logic write, logic [6:0] address, logic [15:0] data, bit shift = 1,
+                                     logic [7:0] spare = 8'h00);
     int tag = ++ring_tags;
     logic [31:0] request;
-    request = {write, address, 8'h00, data};
+    request = {write, address, spare, data};
     ring_request_of[tag] = request;
     ring_queue.push_back(request);
     ring_queue_tag.push_back(tag);

@@ -8,10 +8,10 @@ class bench_runs;
   int runs_rule = 0;
   int pulses_at_reset = 0;
   int received_at_reset = 0;
-  bit pulses_comparable = 1;
   int last_counter [int];
   real reset_allowance = 0.0;
   bit overflow_flagged = 0;
+  bit overflow_held = 0;
 
   // frames
   function automatic frame_t set_run(frame_t f, int c, int lo, int hi);
@@ -52,25 +52,26 @@ class bench_runs;
   endtask
 
   // register writes that the model follows
-  task automatic write_control(logic [15:0] value);
+  // undefined and spare bits go out with the request and must change nothing
+  task automatic write_control(logic [15:0] value, logic [15:0] undefined = 16'h0000, logic [7:0] spare = 8'h00);
     logic [15:0] answer;
-    int tag = ring_submit(1'b1, CONTROL, value);
+    int tag = ring_submit(1'b1, CONTROL, value | undefined, 1, spare);
     real when;
     ring_wait_latched(tag, when);
     control_value = value;
     model.trigger_enable = value[0];
     model.output_enable = value[1];
     output_paused = !value[1];
-    if (!value[0])
-      pulses_comparable = 0;
     ring_wait(tag, answer);
     if (answer !== value)
-      report_error($sformatf("CONTROL write of %04h answers %04h", value, answer));
+      report_error($sformatf("CONTROL write of %04h (bits 23:16 %02h) answers %04h, expected %04h", value | undefined, spare,
+                             answer, value));
   endtask
 
-  task automatic write_threshold(logic [6:0] address, int value);
+  task automatic write_threshold(logic [6:0] address, int value, logic [15:0] undefined = 16'h0000,
+                                 logic [7:0] spare = 8'h00);
     logic [15:0] answer;
-    int tag = ring_submit(1'b1, address, 16'(value));
+    int tag = ring_submit(1'b1, address, 16'(value) | undefined, 1, spare);
     real when;
     ring_wait_latched(tag, when);
     if (address == TRACK_MIN_PIXELS)
@@ -79,7 +80,8 @@ class bench_runs;
       model.min_span = value;
     ring_wait(tag, answer);
     if (answer !== 16'(value))
-      report_error($sformatf("threshold %02h write of %0d answers %0d", address, value, answer));
+      report_error($sformatf("threshold %02h write of %04h (bits 23:16 %02h) answers %04h, expected %04h", address,
+                             16'(value) | undefined, spare, answer, 16'(value)));
   endtask
 
   // resets
@@ -88,8 +90,8 @@ class bench_runs;
     model.reset_core();
     pulses_at_reset = trigger_pulses;
     received_at_reset = records_received;
-    pulses_comparable = control_value[0];
     overflow_flagged = 0;
+    overflow_held = 0;
     foreach (status_base[i])
       status_base[i] = 0;
     root_seen.delete();
@@ -111,7 +113,6 @@ class bench_runs;
     output_paused = 0;
     model.min_pixels = 5;
     model.min_span = 5;
-    pulses_comparable = 1;
     #(length);
 
     // a release on a pix_clk edge would be a race in a simulation without delays
@@ -149,7 +150,7 @@ class bench_runs;
     model.in_reset = 1;
     if (link) begin
       model.reset_link();
-      overflow_flagged = 0;
+      overflow_held = 0;
     end
     if (core) begin
       port_free_until = on_time + 100.0;
@@ -247,9 +248,8 @@ class bench_runs;
       expect_range(where, "RUNS", runs_value, model.runs, model.runs);
     expect_range(where, "EQUIVALENCES_DROPPED", int'(v[4]), model.drops_possible ? 0 : model.equivalences_dropped_low,
                  model.equivalences_dropped_high);
-    if (pulses_comparable)
-      expect_range(where, "TRIGGERS against pulses on rec_trigger", int'(v[5]), trigger_pulses - pulses_at_reset,
-                   trigger_pulses - pulses_at_reset);
+    expect_range(where, "TRIGGERS against pulses on rec_trigger", int'(v[5]), trigger_pulses - pulses_at_reset,
+                 trigger_pulses - pulses_at_reset);
     expect_range(where, "TRIGGERS", int'(v[5]), model.triggers_low, model.triggers_high);
     expect_range(where, "RECORDS_SENT", sent, received_before, received_after);
     if (!model.records_droppable)
@@ -286,7 +286,9 @@ class bench_runs;
   task automatic clear_status();
     logic [15:0] answer;
     write_register(STATUS, 16'h003f, answer);
-    if (answer !== 16'h0000)
+    if (!overflow_held)
+      overflow_flagged = 0;
+    if (answer !== {12'h000, overflow_flagged, 3'b000})
       report_error($sformatf("STATUS reads %04h after clearing every flag", answer));
     status_base[0] = last_counter[2];
     status_base[1] = last_counter[3];

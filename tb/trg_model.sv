@@ -740,17 +740,16 @@ package trg_model;
       if (live_count > max_live)
         max_live = live_count;
 
-      // expected trigger; whether TRIGGERS counts while rec_trigger is disabled is left open
+      // expected trigger; TRIGGERS counts only the pulses that rec_trigger sends
       if (!all_exact) begin
         inexact_activity = now;
-        triggers_high++;
-      end else if (fires > 0) begin
-        if (trigger_enable) begin
-          trigger_time.push_back(now);
-          trigger_must.push_back(fires == runs_tried);
-          trigger_quiet.push_back(quiet);
-        end
-        if (fires == runs_tried && trigger_enable)
+        if (trigger_enable)
+          triggers_high++;
+      end else if (fires > 0 && trigger_enable) begin
+        trigger_time.push_back(now);
+        trigger_must.push_back(fires == runs_tried);
+        trigger_quiet.push_back(quiet);
+        if (fires == runs_tried)
           triggers_low++;
         triggers_high++;
       end
