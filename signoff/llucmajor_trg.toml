@@ -137,3 +137,23 @@ fails = "bench:run/test=resets"
 name = "link_reset_loses_label"
 patch = "tests/cases/faults/link_reset_loses_label.patch"
 fails = "bench:run/test=framing"
+
+[[fault]]
+name = "control_bits_in_test_mode"
+patch = "tests/cases/faults/control_bits_in_test_mode.patch"
+fails = "bench:run/test=ring"
+
+[[fault]]
+name = "request_bit_taken_as_write"
+patch = "tests/cases/faults/request_bit_taken_as_write.patch"
+fails = "bench:run/test=ring"
+
+[[fault]]
+name = "triggers_counted_while_disabled"
+patch = "tests/cases/faults/triggers_counted_while_disabled.patch"
+fails = "bench:run/test=directed"
+
+[[fault]]
+name = "link_reset_clears_overflow_flag"
+patch = "tests/cases/faults/link_reset_clears_overflow_flag.patch"
+fails = "bench:run/test=framing"
