@@ -45,3 +45,5 @@ run,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 030,sign-off (whole),9a0652d,0.252,0.0,0.119,0,0,1331458,"SIGNOFF OPEN from a clean clone: same final DEF as runs 015 to 017, 020, 024, 026 and 028; only the ring runs open (simulator fault; tried again); the four planted faults each fail their bench run, the framing census included; own checks pass, the framing run with delays with its census"
 031,"sign-off (--only gatesim) and own check timing-sim, two runs",6cea18c,,,,,,,"on run 030's build: the ring runs failed again under the sign-off command; the shower run with seed 2 and the second resets run pass with delays from a random start at both corners, with the same checks after the first release as from 0; timing-sim now has all ten bench runs"
 032,sign-off (whole),861468c,0.252,0.0,0.119,0,0,1331458,"SIGNOFF OPEN from a clean clone: same final DEF as runs 015 to 017, 020, 024, 026, 028 and 030; only the ring runs open (simulator fault; tried again); the four planted faults each fail their bench run; own checks pass, all ten bench runs with delays, two from a random start"
+033,"sign-off (--only gatesim; --only lock,design,bench,coverage,mutants,faults)",bd3ae56,,,,,,,"on run 032's build: the ring runs failed again under the sign-off command; the interface description now settles undefined register bits, request bits 23:16, CONTROL bits 8 and 9 in test mode, TRIGGERS with the pin disabled and STATUS bit 3 after a pixel link reset, and the bench checks them; four more planted faults (8 of 8 caught), coverage 100% and 100%, mutants 93% and 100%"
+034,sign-off (whole),bd3ae56,0.252,0.0,0.119,0,0,1331458,"SIGNOFF OPEN from a clean clone: same final DEF as runs 015 to 017, 020, 024, 026, 028, 030 and 032; only the ring runs open (simulator fault; tried again); the eight planted faults each fail their bench run; own checks pass, the ring run's new register checks on both netlists and with delays at both corners"
