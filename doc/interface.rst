@@ -152,7 +152,10 @@ the bits that a register does not define (CONTROL bits 7:2 and 15:10, bits
 test mode bits 8 and 9 of CONTROL are written and read back as usual but have
 no effect.
 
-TRIGGERS counts the pulses that ``rec_trigger`` sends, so it stands still
+A column's runs past its fourth are dropped without a count. Each of the
+others is counted once, in RUNS when the labeler passes it on, or else in
+RUNS_DROPPED or LABELS_EXHAUSTED. TRIGGERS counts the pulses that
+``rec_trigger`` sends, so it stands still
 while CONTROL bit 0 is clear, although a track found then is still flagged
 and its record sent. A write of one can't clear STATUS bit 3 until a core
 or pixel link reset has ended the FIFO overflow. A core soft reset clears the

@@ -5,7 +5,6 @@ class bench_runs;
   // register state that the bench expects
   logic [15:0] control_value = CONTROL_DEFAULT;
   int status_base [6] = '{0, 0, 0, 0, 0, 0};
-  int runs_rule = 0;
   int pulses_at_reset = 0;
   int received_at_reset = 0;
   int last_counter [int];
@@ -237,15 +236,8 @@ class bench_runs;
       expect_range(where, "RUNS_DROPPED", dropped, 0, 0);
       expect_range(where, "LABELS_EXHAUSTED", exhausted, model.labels_exhausted, model.labels_exhausted);
     end
-    if (runs_rule == 0 && dropped + exhausted > 0) begin
-      runs_rule = runs_value == model.runs ? 1 : 2;
-      note($sformatf("RUNS %s the runs dropped for credit or labels", runs_rule == 1 ? "includes" : "leaves out"));
-    end
-    if (runs_rule == 2)
-      expect_range(where, "RUNS", runs_value, model.saturate(model.runs_offered - dropped - exhausted),
-                   model.saturate(model.runs_offered - dropped - exhausted));
-    else
-      expect_range(where, "RUNS", runs_value, model.runs, model.runs);
+    expect_range(where, "RUNS", runs_value, model.saturate(model.runs_offered - dropped - exhausted),
+                 model.saturate(model.runs_offered - dropped - exhausted));
     expect_range(where, "EQUIVALENCES_DROPPED", int'(v[4]), model.drops_possible ? 0 : model.equivalences_dropped_low,
                  model.equivalences_dropped_high);
     expect_range(where, "TRIGGERS against pulses on rec_trigger", int'(v[5]), trigger_pulses - pulses_at_reset,
