@@ -157,3 +157,8 @@ fails = "bench:run/test=directed"
 name = "link_reset_clears_overflow_flag"
 patch = "tests/cases/faults/link_reset_clears_overflow_flag.patch"
 fails = "bench:run/test=framing"
+
+[[fault]]
+name = "runs_counts_dropped_runs"
+patch = "tests/cases/faults/runs_counts_dropped_runs.patch"
+fails = "bench:run/test=directed"
