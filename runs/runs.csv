@@ -47,3 +47,5 @@ run,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 032,sign-off (whole),861468c,0.252,0.0,0.119,0,0,1331458,"SIGNOFF OPEN from a clean clone: same final DEF as runs 015 to 017, 020, 024, 026, 028 and 030; only the ring runs open (simulator fault; tried again); the four planted faults each fail their bench run; own checks pass, all ten bench runs with delays, two from a random start"
 033,"sign-off (--only gatesim; --only lock,design,bench,coverage,mutants,faults)",bd3ae56,,,,,,,"on run 032's build: the ring runs failed again under the sign-off command; the interface description now settles undefined register bits, request bits 23:16, CONTROL bits 8 and 9 in test mode, TRIGGERS with the pin disabled and STATUS bit 3 after a pixel link reset, and the bench checks them; four more planted faults (8 of 8 caught), coverage 100% and 100%, mutants 93% and 100%"
 034,sign-off (whole),bd3ae56,0.252,0.0,0.119,0,0,1331458,"SIGNOFF OPEN from a clean clone: same final DEF as runs 015 to 017, 020, 024, 026, 028, 030 and 032; only the ring runs open (simulator fault; tried again); the eight planted faults each fail their bench run; own checks pass, the ring run's new register checks on both netlists and with delays at both corners"
+035,"sign-off (--only lock,design,bench,coverage,mutants,faults)",4dda1fb,,,,,,,"the bench accepted RUNS with or without the dropped runs, and a fault that counts them passed all ten runs; the interface description now gives the rule and the bench holds every counter check to it (9 of 10 runs fail the fault), planted as a ninth fault (9 of 9 caught)"
+036,sign-off (whole),4dda1fb,0.252,0.0,0.119,0,0,1331458,"SIGNOFF OPEN from a clean clone: same final DEF as runs 015 to 017, 020, 024, 026, 028, 030, 032 and 034; only the ring runs open (simulator fault; tried again); the nine planted faults each fail their bench run; own checks pass with the same timing-check counts as run 034"

@@ -90,11 +90,18 @@ of register behaviour that the interface description had left open (undefined
 bits, request bits 23:16, CONTROL bits 8 and 9 in test mode, TRIGGERS with
 the trigger pin disabled, STATUS bit 3 after a pixel link reset). The bench
 checks each, and four more planted faults, eight in all, each fail their run.
-Run 034 (`runs/034_signoff_with_register_checks.rst`, commit bd3ae56) is the
-latest plain `make signoff` from a clean clone: the same final DEF and figures
-as run 032, SIGNOFF OPEN with 30 groups passed and only the ring runs open, the
-eight planted faults caught, and every own check passed, the new register
-checks on both netlists and with the layout's delays included.
+Run 034 (`runs/034_signoff_with_register_checks.rst`, commit bd3ae56), a plain
+`make signoff` from a clean clone, gave the same final DEF and figures as run
+032, SIGNOFF OPEN with 30 groups passed and only the ring runs open, the eight
+planted faults caught, and every own check passed, the new register checks on
+both netlists and with the layout's delays included. Run 035
+(`runs/035_runs_counter_rule.rst`, commits 9ca1fc0 and 4dda1fb) found that the
+bench accepted a RUNS counter that also counts the dropped runs; the interface
+description now gives the rule, the bench holds every run to it, and the fault
+is planted as a ninth. Run 036 (`runs/036_signoff_with_runs_rule.rst`, commit
+4dda1fb) is the latest plain `make signoff` from a clean clone: the same final
+DEF and figures as run 034, SIGNOFF OPEN with 30 groups passed and only the
+ring runs open, the nine planted faults caught, and every own check passed.
 
 Release 1.1 has the layout first made in run 015 (`runs/015_no_overflow.rst`,
 commit e3f3554). It leaves out the rail stacks that crowded the parent-table
@@ -127,9 +134,9 @@ and `doc/clock_arrival.rst` are from release 1.1's layout.
 | throughput (`ops_per_frame`) | at least 27 | 27.00 | 27.00 | met |
 | trigger latency (`trigger_cycles`) | at most 22 | 16.82 | 16.82 | met |
 | coverage of lines and branches | 90% | 100% and 100% | 100% and 100% | met |
-| mutants caught | 85% and 70% | 93% (28 of 30) and 75% (15 of 20) | 93% and 75% | met; 93% and 100% (20 of 20) in runs 027, 028, 030, 032 and 034 |
+| mutants caught | 85% and 70% | 93% (28 of 30) and 75% (15 of 20) | 93% and 75% | met; 93% and 100% (20 of 20) in runs 027, 028, 030, 032, 034 and 036 |
 | gate-level runs on both netlists | pass | all but the ring run's test-mode phase | all but the ring run's test-mode phase | open (simulator fault) |
-| gate-level runs with the final layout's delays: the bench runs, the scan shift and one capture (own checks) | pass | not run | nine runs pass at slow and fast (run 023); all ten pass (runs 032 and 034) | met |
+| gate-level runs with the final layout's delays: the bench runs, the scan shift and one capture (own checks) | pass | not run | nine runs pass at slow and fast (run 023); all ten pass (runs 032, 034 and 036) | met |
 | power at the workload (typical) | measured | 73.2 mW | 73.4 mW | |
 | logic cells | about 31,000 | 71,693 synthesized | 71,693 synthesized | estimate corrected: it left out the label table's look-ups |
 
@@ -149,7 +156,7 @@ Open:
   two items stand in `signoff/pending` as a fault of the tool, and the own check
   `make ring-netlist` stands in for them and passes. Under the release bars a
   pending item counts as failed, so the chip cannot be signed off while the
-  tool has this fault. Tried again in runs 014 to 017, 020, 024, 026, 028, 030, 032 and 034
+  tool has this fault. Tried again in runs 014 to 017, 020, 024, 026, 028, 030, 032, 034 and 036
   and in eleven runs of `--only gatesim`, on run 016's build, in run 018
   (`runs/018_retry_and_views_probe.rst`) on run 017's, in run 023 on run
   020's, three in run 025 on run 024's, two in run 027 on run 026's, one
@@ -158,17 +165,17 @@ Open:
   the command's version 1.6d: the same failure each time. The own check
   `make timing-sim` passes the ring run, test-mode phase included, on the
   final netlist with the layout's delays at both corners (runs 021, 023 to
-  028, 030, 032 and 034).
+  028, 030, 032, 034 and 036).
 * Gate-level runs with the final layout's delays (`make timing-sim`,
   `make timing-scan`) cover the bench's ten runs and the scan shift with one
-  capture edge (runs 032 and 034; nine runs, all from registers at 0, in runs 023, 024,
+  capture edge (runs 032, 034 and 036; nine runs, all from registers at 0, in runs 023, 024,
   026, 028 and 030). The shower run with seed 2 and the second resets run
   start from random register values, as in the bench, the others from 0. The
   judgement allows setup and hold misses up to 30 ns after a reset assertion;
-  in runs 032 and 034 each resets run has 975 such misses at the slow corner and 267
-  at the fast one, at most 10.8 ns after an assertion of its own run. The own check `make reset-reach`
+  in runs 032, 034 and 036 each resets run has 975 such misses at the slow corner and 267
+  at the fast one, at most 10.8 ns after an assertion of its own run (measured in run 032). The own check `make reset-reach`
   times the longest path from an assertion through the registers' clears to a
-  register input at 15.5 ns at the slow corner (runs 032 and 034),
+  register input at 15.5 ns at the slow corner (runs 032, 034 and 036),
   inside the window; that the SRAM pins' misses in the window do no harm rests
   on the specification (no SRAM word written before a reset is
   read), since the kit's SRAM models do not act on a missed check. One capture
@@ -180,7 +187,8 @@ Open:
   that no run can tell it at the pins, and the scan input of a scan-out
   multiplexer, tied low in the RTL. The bench checks label numbers only in its
   case on chosen labels, and sees a label freed while in use only where the
-  label census runs.
+  label census runs. Columns with more than four runs, whose extra runs no
+  counter may count, occur only in the two shower runs (run 035).
 * The kit's extra DRC rules are left out of a release run of over 10,000 cells
   by the command, so run 017 did not run them. Run 019
   (`runs/019_extra_drc_rules.rst`) ran them with `--only drc` on release 1.1's
@@ -208,8 +216,8 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks, 
 through global and detailed placement with its checks, the equivalence of the
 placed netlist with the RTL, the sign-off command's early check on the placed
 DEF, and the floorplan and scan check, and prints a count of the steps (7 steps,
-about 7 minutes; 6 minutes 23 seconds from a clean clone of commit bd3ae56 with an
-empty HOME, in run 034). Other targets: `make bench`, `make place`, `make gds`,
+about 7 minutes; 6 minutes 19 seconds from a clean clone of commit 4dda1fb with an
+empty HOME, in run 036). Other targets: `make bench`, `make place`, `make gds`,
 `make views` (GDS, LEF, Liberty at each corner, netlist, SPEF, SDC),
 `make layout-picture`, `make signoff` (everything from a clean checkout to GDS
 and views, then the sign-off command, which also plants the bugs of
@@ -219,9 +227,10 @@ current density, scan shift, the views against the flat layout, the ring
 run on both netlists, the strict antenna check with its test, and the ten bench
 runs and the scan shift and capture with the layout's delays with their tests,
 and the reach of a reset assertion against their window;
-46 minutes after the sign-off command in runs 032 and 034, whose DRC with the
-kit's extra rules took 59 minutes in run 034, a plain run, and 22 without them
-in run 017, a release run; the whole of run 034 took 1 hour 55 minutes) and `make
+46 to 47 minutes after the sign-off command in runs 032, 034 and 036, whose DRC
+with the kit's extra rules took 56 minutes in run 036, a plain run, and 22
+without them in run 017, a release run; the whole of run 036 took 1 hour 54
+minutes) and `make
 model` (the two protocol models, outside CI).
 
 The tools that the project needs, beyond the IHP SG13G2 kit and
