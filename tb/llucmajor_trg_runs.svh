@@ -586,6 +586,86 @@
     write_threshold(TRACK_MIN_SPAN, 5);
   endtask
 
+  // Five to eleven runs in column c, one or two rows long and one row apart, with up to two
+  // runs in each column beside it
+  function automatic frame_t crowded_window(int c);
+    frame_t f;
+    f = '0;
+    for (int cc = c - 1; cc <= c + 1; cc++) begin
+      if (cc == c) begin
+        int row = random_below(2);
+        int runs = 5 + random_below(7);
+        for (int k = 0; k < runs; k++) begin
+          int length = 1 + random_below(2);
+          if (row + length > ROWS)
+            break;
+          f = set_run(f, cc, row, row + length - 1);
+          row += length + 1;
+        end
+      end else begin
+        int runs = random_below(3);
+        for (int k = 0; k < runs; k++) begin
+          int row = random_below(ROWS - 2);
+          f = set_run(f, cc, row, row + random_below(3));
+        end
+      end
+    end
+    return f;
+  endfunction
+
+  // Columns with more than four runs. Only the first four count, so the hits of the others
+  // must reach no record, no count and no link, in the column after or in the next frame.
+  // Both thresholds are at 1, so every cluster's record is checked whole.
+  function automatic int runs_in(logic [ROWS-1:0] bits);
+    int count = 0;
+    for (int row = 0; row < ROWS; row++)
+      if (bits[row] && (row == 0 || !bits[row - 1]))
+        count++;
+    return count;
+  endfunction
+
+  task automatic send_crowded(frame_t f, ref int columns, ref int left_out);
+    for (int c = 0; c < COLUMNS; c++)
+      if (runs_in(f[c]) > 4) begin
+        columns++;
+        left_out += runs_in(f[c]) - 4;
+      end
+    send_frame(f);
+  endtask
+
+  task automatic crowded_columns(int cases);
+    frame_t f;
+    int columns = 0;
+    int left_out = 0;
+    write_threshold(TRACK_MIN_PIXELS, 1);
+    write_threshold(TRACK_MIN_SPAN, 1);
+
+    // eleven lone pixels in column 10, then pixels beside and below the seven dropped ones
+    f = '0;
+    for (int row = 0; row < ROWS; row += 2)
+      f[10][row] = 1'b1;
+    f[11][15] = 1'b1;
+    f[9][19] = 1'b1;
+    send_crowded(f, columns, left_out);
+    f = '0;
+    f[10][9] = 1'b1;
+    f[10][13] = 1'b1;
+    f = set_run(f, 10, 17, 18);
+    send_frame(f);
+    send_empty(5);
+
+    for (int n = 0; n < cases; n++) begin
+      int c = 1 + random_below(COLUMNS - 2);
+      send_crowded(crowded_window(c), columns, left_out);
+      send_crowded(crowded_window(c), columns, left_out);
+      send_empty(5);
+    end
+    run_out();
+    note($sformatf("%0d columns with more than four runs, %0d runs past the fourth", columns, left_out));
+    write_threshold(TRACK_MIN_PIXELS, 5);
+    write_threshold(TRACK_MIN_SPAN, 5);
+  endtask
+
   task automatic run_directed();
     frame_t f;
     int baseline;
@@ -774,6 +854,8 @@
     check_counters("labeler patterns");
     touch_cases();
     check_counters("runs touching several clusters");
+    crowded_columns(40);
+    check_counters("columns with more than four runs");
     label_census("directed");
     check_counters("directed end");
   endtask
