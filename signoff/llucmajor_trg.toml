@@ -162,3 +162,8 @@ fails = "bench:run/test=framing"
 name = "runs_counts_dropped_runs"
 patch = "tests/cases/faults/runs_counts_dropped_runs.patch"
 fails = "bench:run/test=directed"
+
+[[fault]]
+name = "fourth_run_takes_later_runs"
+patch = "tests/cases/faults/fourth_run_takes_later_runs.patch"
+fails = "bench:run/test=directed"
