@@ -445,7 +445,9 @@ Findings of the bench
 ---------------------
 
 B1 came from the bench phase that drives RECORDS_DROPPED to its limit, written
-in run 027. It changed the specification's text and no logic.
+in run 027. B2 to B4 came from reading the output unit and the pixel capture
+against the interface description while the cases of run 039 were written. All
+four changed the specification's text and the bench, and no logic.
 
 .. list-table::
    :header-rows: 1
@@ -467,3 +469,32 @@ in run 027. It changed the specification's text and no logic.
        frame, so such a load drops records whatever the sweep does, and only
        fresh labels for other clusters are at risk.
      - run ``test=overload`` (record drop phase), run 027
+   * - B2
+     - The interface description said that TRIGGERS counts the pulses that
+       ``rec_trigger`` sends. Triggers can be found once a core cycle and the
+       pin sends one every two, and the output unit keeps at most 15 waiting
+       pulses, so in a burst of over 15 more triggers than pulses a trigger is
+       counted and never sent.
+     - low
+     - Text: the limit of 15 waiting pulses and the count of unsent triggers
+       are stated. The board can tell lost pulses by comparing TRIGGERS with
+       its own count.
+     - run ``test=directed`` (trigger flood), run 039
+   * - B3
+     - Nothing stated what happens to records already queued, and to waiting
+       trigger pulses, when CONTROL bit 1 or bit 0 is cleared.
+     - low
+     - Text: the queued records and the waiting pulses are still sent; the
+       bits gate only what enters the queue and the count.
+     - run ``test=directed`` (record output disabled with records queued,
+       trigger flood), run 039
+   * - B4
+     - A beat enters the FIFO at the ``pix_clk`` edge after the one that
+       samples it, so when the clock stops after a frame its last beat waits
+       at the pads, and a trigger that it completes waits as long. The
+       latency table assumed one more pixel cycle.
+     - low
+     - Text: stated in the interface description and the latency section.
+       The camera sends frames back to back while it takes data, so only the
+       last frame before a pause is held.
+     - run ``test=directed`` (trigger behind a stopped pixel clock), run 039

@@ -175,7 +175,12 @@ clock-arrival``; the copy in the repository was made from the same layout in
 run 015.
 
 ``pix_clk`` and ``ring_clk`` are asynchronous to ``core_clk``. ``pix_clk`` may
-stop between frames. ``rec_clk`` stays low while the core is in reset.
+stop between frames, but the chip takes a beat in only at the edge after the
+one that samples it. The last beat before a stop therefore waits at the pads,
+and so does a trigger that it completes, until the clock runs again.
+``rec_trigger`` sends at most one pulse per ``rec_clk`` cycle and holds up to
+15 more, so in a long burst of triggers some are counted in TRIGGERS and never
+sent. ``rec_clk`` stays low while the core is in reset.
 
 Port timing at the board
 ------------------------

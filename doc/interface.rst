@@ -37,7 +37,11 @@ They arrive 1.0 ns (min) to 4.0 ns (max) after that clock edge at the pads of th
 board side, so they are captured on the next rising edge. One beat is one
 column; ``pix_frame`` marks column 0. A frame has 20 beats; beats after the 20th
 and before the next marker are dropped. Beats before the first marker after a
-reset are dropped. The pixel clock may stop between frames. A frame cut short
+reset are dropped. The pixel clock may stop between frames. Each edge writes
+the beat that the edge before sampled into the chip's FIFO, so when the clock
+stops, the last beat waits at the pads until it runs again. A trigger that this
+beat completes comes within 22 core cycles of the first edge after the restart.
+A frame cut short
 by an early marker is allowed, but at most one frame in any twelve may be
 shorter than 20 beats, because the expiry of clusters counts frames.
 
@@ -154,10 +158,12 @@ no effect.
 
 A column's runs past its fourth are dropped without a count. Each of the
 others is counted once, in RUNS when the labeler passes it on, or else in
-RUNS_DROPPED or LABELS_EXHAUSTED. TRIGGERS counts the pulses that
-``rec_trigger`` sends, so it stands still
-while CONTROL bit 0 is clear, although a track found then is still flagged
-and its record sent. A write of one can't clear STATUS bit 3 until a core
+RUNS_DROPPED or LABELS_EXHAUSTED. TRIGGERS counts the triggers found while
+CONTROL bit 0 is set, so it stands still while the bit is clear, although a
+track found then is still flagged and its record sent. Each trigger counted
+becomes one pulse on ``rec_trigger``. The pin sends one pulse per ``rec_clk``
+cycle and up to 15 pulses wait for it. A trigger found while 15 wait is
+counted but never sent, so TRIGGERS then runs ahead of the pulses on the pin. A write of one can't clear STATUS bit 3 until a core
 or pixel link reset has ended the FIFO overflow. A core soft reset clears the
 bit too, while after a pixel link reset it stays set until a write of one
 clears it.
@@ -189,7 +195,15 @@ expiry and a late run on one root                  cannot meet: a root expires o
 a fresh label and a FRESH taken ahead of a JOIN    invisible: no earlier operation names the label
 two triggers in one ``rec_clk`` cycle              both are counted; the pin shows one pulse per
                                                    ``rec_clk`` cycle and the rest follow one per
-                                                   cycle
+                                                   cycle, up to 15 waiting; a trigger found while
+                                                   15 wait is counted and not sent
+CONTROL bit 0 cleared while pulses wait            the waiting pulses are still sent; triggers
+                                                   found after the write are neither counted nor
+                                                   sent
+CONTROL bit 1 cleared while records are queued     the queued records and the one on the port are
+                                                   sent whole; a record whose root the sweep finds
+                                                   expired after the write is neither queued nor
+                                                   counted
 a trigger while a record is being sent             independent pins, both appear
 a ring latch during a transfer                     the request completes in the core before the
                                                    next latch; a read of a counter returns its

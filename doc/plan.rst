@@ -410,7 +410,11 @@ clock-gated flip-flops. The serializer sends a record as 16 bytes on
 ``rec_clk`` cycle, and starts the next record in the next ``rec_clk`` cycle.
 ``rec_clk`` is ``core_clk`` divided by two; every record-port output changes on
 the core edge that raises ``rec_clk``. ``rec_trigger`` bypasses the queue and is
-high for one ``rec_clk`` cycle per trigger. Records leave in the order in which
+high for one ``rec_clk`` cycle per trigger. Triggers can be found once a core
+cycle, twice as fast as the pin sends them, so up to 15 pulses wait in a
+counter. A trigger found while 15 wait is counted in TRIGGERS and not sent.
+CONTROL bit 1 gates only the entry into the queue: records already queued are
+sent whole after the bit is cleared. Records leave in the order in which
 the sweep found their roots expired. A root is judged once a pass, so a cluster
 that expired up to a pass (4.7 frames) after another can send its record first.
 
@@ -513,6 +517,11 @@ total                                                  19.0
 No entry hops, because the label table answers every look-up with a root, so
 the total holds for any chain of links. The bound is 22 cycles without queue
 contention.
+
+The first step needs the next ``pix_clk`` edge, which writes the beat held in
+the pad registers into the FIFO. When the pixel clock stops after a beat, that
+beat waits at the pads until the clock runs again, and its latency counts from
+the first edge after the restart.
 
 The merge unit retires one entry a cycle. The record unit needs one write per
 operation and reads once for ADD and twice for JOIN. A FRESH needs no read, and

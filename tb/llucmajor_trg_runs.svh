@@ -666,6 +666,153 @@
     write_threshold(TRACK_MIN_SPAN, 5);
   endtask
 
+  // Triggers found faster than rec_trigger can send them. With both thresholds at 1, each of 20
+  // isolated pixels a frame fires, against 13.5 pulses a frame on the pin, so after two frames 15
+  // pulses wait and further triggers are counted but not sent. The pulses then form one train
+  // that ends 15 pulses after the last trigger, which follows the last pixel by the trigger
+  // latency, as the first follows the first. An empty frame follows at once, so that the last
+  // pixel's beat leaves the pads at the usual time. CONTROL bit 0 is cleared 24 core cycles after
+  // the last pixel, once every trigger has been found and while pulses still wait, and the
+  // waiting pulses must still be sent. Record output is off, since the records would overflow
+  // the output queue.
+  task automatic trigger_flood();
+    frame_t f;
+    logic [15:0] count_before;
+    logic [15:0] count_after;
+    int found;
+    int expected;
+    int gaps = 0;
+    int sampled;
+    int after_latch = 0;
+    real latched;
+    run_out();
+    write_control(16'h0001);
+    write_threshold(TRACK_MIN_PIXELS, 1);
+    write_threshold(TRACK_MIN_SPAN, 1);
+    read_register(TRIGGERS, count_before);
+    mark_triggers();
+    collected_pulses.delete();
+    first_hit_beat = -1.0;
+    collect_triggers = 1;
+    fork
+      write_control(16'h0000, 16'h0000, 8'h00, 1);
+      begin
+        wait (ring_parked);
+        sampled = beats_sampled;
+        for (int k = 0; k < 6; k++) begin
+          f = '0;
+          for (int c = 0; c < COLUMNS; c++)
+            f[c][6 * (k % 3) + 3 * (c % 2)] = 1'b1;
+          send_frame(f);
+        end
+        send_empty(1);
+        wait (beats_sampled == sampled + 6 * COLUMNS);
+        latch_release_at = $realtime + 24.0 * core_period;
+      end
+    join
+    latched = latch_release_at;
+    wait_beats();
+    #(trigger_window + 10.0 * core_period);
+    collect_triggers = 0;
+    expect_model_triggers(120, "trigger flood");
+    read_register(TRIGGERS, count_after);
+    found = int'(16'(count_after - count_before));
+    expected = int'((last_hit_beat - first_hit_beat) / (2.0 * core_period) + 0.5) + 16;
+    for (int i = 1; i < collected_pulses.size(); i++)
+      if (collected_pulses[i] - collected_pulses[i - 1] > 2.0 * core_period + 0.01)
+        gaps++;
+    foreach (collected_pulses[i])
+      if (collected_pulses[i] > latched)
+        after_latch++;
+    note($sformatf("trigger flood: TRIGGERS rose by %0d, %0d pulses with %0d gaps, %0d expected, %0d after CONTROL bit 0 was cleared",
+                   found, collected_pulses.size(), gaps, expected, after_latch));
+    if (after_latch < 5)
+      report_error($sformatf("trigger flood: %0d pulses after CONTROL bit 0 was cleared with pulses waiting", after_latch));
+    if (found != 120)
+      report_error($sformatf("trigger flood: TRIGGERS rose by %0d for 120 tracks", found));
+    if (gaps > 0)
+      report_error($sformatf("trigger flood: %0d gaps in the pulse train while pulses wait", gaps));
+    if (collected_pulses.size() < expected - 2 || collected_pulses.size() > expected + 2)
+      report_error($sformatf("trigger flood: %0d pulses, expected %0d within 2 for 15 waiting pulses",
+                             collected_pulses.size(), expected));
+    pulses_lost += found - collected_pulses.size();
+    send_empty(EXPIRY_FRAMES + 8);
+    wait_beats();
+    #(2.0 * SWEEP_CYCLES * core_period);
+    write_control(16'h0003);
+    write_threshold(TRACK_MIN_PIXELS, 5);
+    write_threshold(TRACK_MIN_SPAN, 5);
+    run_out();
+  endtask
+
+  // A track completed by column 19, after which pix_clk stops for 2 us. The beat of column 19
+  // stays at the pads until the clock runs again, so the trigger must not come before the next
+  // frame, and must come within 22 core cycles of that frame's first beat.
+  task automatic trigger_after_stop();
+    real restart;
+    int sampled;
+    run_out();
+    collected_pulses.delete();
+    collect_triggers = 1;
+    send_frame(line('0, 12, 15, 19));
+    wait_beats();
+    #(2000.0);
+    if (collected_pulses.size() != 0)
+      report_error($sformatf("%0d trigger pulses while the last beat of the track waits at the pads",
+                             collected_pulses.size()));
+    sampled = beats_sampled;
+    send_frame(line('0, 3, 3, 3));
+    wait (beats_sampled > sampled);
+    restart = $realtime;
+    #(trigger_window);
+    collect_triggers = 0;
+    note($sformatf("trigger after a stopped pix_clk: %0d pulses, the first %0.2f core cycles after the clock ran again",
+                   collected_pulses.size(), collected_pulses.size() > 0 ? (collected_pulses[0] - restart) / core_period : -1.0));
+    if (collected_pulses.size() != 1)
+      report_error($sformatf("%0d trigger pulses once pix_clk runs again, expected 1", collected_pulses.size()));
+    else if (collected_pulses[0] - restart > 22.0 * core_period)
+      report_error($sformatf("trigger %0.2f core cycles after pix_clk ran again", (collected_pulses[0] - restart) / core_period));
+    run_out();
+  endtask
+
+  // Record output disabled while records wait in the output queue. Seven tracks expire in one
+  // frame. The latch that clears CONTROL bit 1 is shifted in beforehand and held until 180 core
+  // cycles after the first record starts on the port. By then the sweep has queued all seven, even
+  // those it finds only on its next pass (128 cycles, and about 7 for each output request), and
+  // the seventh starts only at 192 cycles. The queued records must still be sent whole, and no
+  // other may start.
+  task automatic output_off_with_queue();
+    frame_t f;
+    int received;
+    run_out();
+    f = '0;
+    for (int k = 0; k < 7; k++)
+      f = set_run(f, 1 + 3 * k, 2 + 2 * k, 8 + 2 * k);
+    mark_triggers();
+    received = records_received;
+    fork
+      write_control(16'h0001, 16'h0000, 8'h00, 1);
+      begin
+        wait (ring_parked);
+        send_frame(f);
+        send_empty(EXPIRY_FRAMES + 13);
+        wait (model.outstanding_records() == 7);
+        wait (record_byte_count > 0);
+        latch_release_at = record_start + 180.0 * core_period;
+      end
+    join
+    expect_model_triggers(7, "output off with records queued");
+    note($sformatf("record output disabled with %0d records queued", backlog_at_pause));
+    if (backlog_at_pause < 1)
+      report_error("bench: no record was left queued when record output was disabled");
+    wait_beats();
+    #(400.0 * core_period);
+    if (records_received - received != 7)
+      report_error($sformatf("%0d of 7 queued records sent after record output was disabled", records_received - received));
+    write_control(16'h0003);
+    run_out();
+  endtask
+
   task automatic run_directed();
     frame_t f;
     int baseline;
@@ -856,6 +1003,12 @@
     check_counters("runs touching several clusters");
     crowded_columns(40);
     check_counters("columns with more than four runs");
+    trigger_flood();
+    check_counters("trigger flood");
+    trigger_after_stop();
+    check_counters("trigger after a stopped pixel clock");
+    output_off_with_queue();
+    check_counters("record output disabled with records queued");
     label_census("directed");
     check_counters("directed end");
   endtask

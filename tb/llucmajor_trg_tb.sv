@@ -127,6 +127,8 @@ module llucmajor_trg_tb;
   bit pixel_free_running = 0;
   real free_run_until = 0.0;
   int beats_sampled = 0;
+  real first_hit_beat = -1.0;
+  real last_hit_beat = -1.0;
   event beat_event;
 
   function automatic real next_pixel_grid(real t);
@@ -138,6 +140,11 @@ module llucmajor_trg_tb;
 
   function automatic void take_beat(logic [22:0] beat, real now);
     beats_sampled++;
+    if (beat[21:0] != '0) begin
+      if (first_hit_beat < 0.0)
+        first_hit_beat = now;
+      last_hit_beat = now;
+    end
     if (fifo_room != 0)
       model.beat(beat[22], beat[21:0], now);
     if (fifo_room > 0)
@@ -406,6 +413,9 @@ module llucmajor_trg_tb;
   int root_first [$];
   int root_last [$];
   bit output_paused = 0;
+  int paused_backlog = 0;
+  bit collect_triggers = 0;
+  real collected_pulses [$];
 
   always @(posedge rec_clk) begin
     if (rst_n && last_rec_rise > 0.0 && $realtime > port_free_until
@@ -451,8 +461,13 @@ module llucmajor_trg_tb;
     if ($isunknown({rec_valid, rec_trigger}))
       report_error("unknown rec_valid or rec_trigger");
     if (rec_valid === 1'b1) begin
-      if (output_paused)
-        report_error("record byte while record output is disabled");
+      // only the records queued before the output was disabled may start
+      if (output_paused && record_byte_count == 0) begin
+        if (paused_backlog > 0)
+          paused_backlog--;
+        else
+          report_error("record started while record output is disabled");
+      end
       if ($isunknown(rec_data))
         report_error("unknown rec_data while rec_valid");
       if (record_byte_count == 0)
@@ -537,6 +552,10 @@ module llucmajor_trg_tb;
   function automatic void take_trigger(real when);
     int best = -1;
     trigger_pulses++;
+    if (collect_triggers) begin
+      collected_pulses.push_back(when);
+      return;
+    end
     foreach (model.trigger_time[i]) begin
       if (model.trigger_time[i] >= when || when - model.trigger_time[i] > trigger_window)
         continue;
@@ -562,7 +581,7 @@ module llucmajor_trg_tb;
     end
     if (when - model.inexact_activity <= trigger_window || when <= port_free_until)
       return;
-    report_error("unexpected trigger");
+    report_error($sformatf("unexpected trigger at %0.1f", when));
   endfunction
 
   // deadlines of expected triggers and records
@@ -572,7 +591,7 @@ module llucmajor_trg_tb;
       if (model == null)
         continue;
       while (model.trigger_time.size() > 0 && $realtime - model.trigger_time[0] > trigger_window) begin
-        if (model.trigger_must[0] && $realtime > port_free_until + trigger_window)
+        if (model.trigger_must[0] && $realtime > port_free_until + trigger_window && !collect_triggers)
           report_error($sformatf("no trigger for the beat at %0.3f ns", model.trigger_time[0]));
         model.trigger_time.delete(0);
         model.trigger_must.delete(0);

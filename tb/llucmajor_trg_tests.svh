@@ -6,6 +6,7 @@ class bench_runs;
   logic [15:0] control_value = CONTROL_DEFAULT;
   int status_base [6] = '{0, 0, 0, 0, 0, 0};
   int pulses_at_reset = 0;
+  int pulses_lost = 0;
   int received_at_reset = 0;
   int last_counter [int];
   real reset_allowance = 0.0;
@@ -51,21 +52,55 @@ class bench_runs;
   endtask
 
   // register writes that the model follows
-  // undefined and spare bits go out with the request and must change nothing
-  task automatic write_control(logic [15:0] value, logic [15:0] undefined = 16'h0000, logic [7:0] spare = 8'h00);
+  // Undefined and spare bits go out with the request and must change nothing. With hold set, the
+  // latch edge waits until another thread sets latch_release_at and that time has come.
+  real latch_release_at = 0.0;
+  int backlog_at_pause = 0;
+
+  task automatic write_control(logic [15:0] value, logic [15:0] undefined = 16'h0000, logic [7:0] spare = 8'h00,
+                               bit hold = 0);
     logic [15:0] answer;
-    int tag = ring_submit(1'b1, CONTROL, value | undefined, 1, spare);
+    int tag;
     real when;
+    if (hold) begin
+      latch_release_at = 0.0;
+      ring_gate = 0;
+    end
+    tag = ring_submit(1'b1, CONTROL, value | undefined, 1, spare);
+    if (hold) begin
+      wait (ring_parked);
+      wait (latch_release_at > 0.0);
+      if (latch_release_at > $realtime)
+        #(latch_release_at - $realtime);
+      ring_gate = 1;
+    end
     ring_wait_latched(tag, when);
     control_value = value;
     model.trigger_enable = value[0];
     model.output_enable = value[1];
+    if (!value[1] && !output_paused) begin
+      paused_backlog = queued_records(when);
+      backlog_at_pause = paused_backlog;
+    end
     output_paused = !value[1];
     ring_wait(tag, answer);
     if (answer !== value)
       report_error($sformatf("CONTROL write of %04h (bits 23:16 %02h) answers %04h, expected %04h", value | undefined, spare,
                              answer, value));
   endtask
+
+  // Records that the sweep has certainly queued by the time given, less the one on the port. A
+  // record due less than a sweep pass before may or may not be queued, which no case allows.
+  function automatic int queued_records(real when);
+    int count = 0;
+    foreach (model.expected_done[i])
+      if (!model.expected_done[i]) begin
+        if (when - model.expected_start[i] < (SWEEP_CYCLES + 10) * core_period)
+          report_error("bench: a record is due less than a sweep pass before record output is disabled");
+        count++;
+      end
+    return record_byte_count > 0 ? count - 1 : count;
+  endfunction
 
   task automatic write_threshold(logic [6:0] address, int value, logic [15:0] undefined = 16'h0000,
                                  logic [7:0] spare = 8'h00);
@@ -88,6 +123,8 @@ class bench_runs;
     abort_record();
     model.reset_core();
     pulses_at_reset = trigger_pulses;
+    pulses_lost = 0;
+    paused_backlog = 0;
     received_at_reset = records_received;
     overflow_flagged = 0;
     overflow_held = 0;
@@ -240,8 +277,8 @@ class bench_runs;
                  model.saturate(model.runs_offered - dropped - exhausted));
     expect_range(where, "EQUIVALENCES_DROPPED", int'(v[4]), model.drops_possible ? 0 : model.equivalences_dropped_low,
                  model.equivalences_dropped_high);
-    expect_range(where, "TRIGGERS against pulses on rec_trigger", int'(v[5]), trigger_pulses - pulses_at_reset,
-                 trigger_pulses - pulses_at_reset);
+    expect_range(where, "TRIGGERS against pulses on rec_trigger", int'(v[5]), trigger_pulses - pulses_at_reset + pulses_lost,
+                 trigger_pulses - pulses_at_reset + pulses_lost);
     expect_range(where, "TRIGGERS", int'(v[5]), model.triggers_low, model.triggers_high);
     expect_range(where, "RECORDS_SENT", sent, received_before, received_after);
     if (!model.records_droppable)
