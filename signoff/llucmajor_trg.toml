@@ -167,3 +167,13 @@ fails = "bench:run/test=directed"
 name = "fourth_run_takes_later_runs"
 patch = "tests/cases/faults/fourth_run_takes_later_runs.patch"
 fails = "bench:run/test=directed"
+
+[[fault]]
+name = "seven_waiting_pulses"
+patch = "tests/cases/faults/seven_waiting_pulses.patch"
+fails = "bench:run/test=directed"
+
+[[fault]]
+name = "output_disable_holds_queue"
+patch = "tests/cases/faults/output_disable_holds_queue.patch"
+fails = "bench:run/test=directed"
