@@ -204,6 +204,12 @@ CONTROL bit 1 cleared while records are queued     the queued records and the on
                                                    sent whole; a record whose root the sweep finds
                                                    expired after the write is neither queued nor
                                                    counted
+a threshold write while clusters live              the track test of each record write uses the
+                                                   thresholds of that core cycle; the write tests
+                                                   no cluster by itself, so a cluster fires under
+                                                   a lowered threshold only at its next run
+a STATUS clear and a new event of that flag in     the flag stays set
+one core cycle
 a trigger while a record is being sent             independent pins, both appear
 a ring latch during a transfer                     the request completes in the core before the
                                                    next latch; a read of a counter returns its

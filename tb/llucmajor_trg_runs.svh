@@ -670,7 +670,9 @@
   // isolated pixels a frame fires, against 13.5 pulses a frame on the pin, so after two frames 15
   // pulses wait and further triggers are counted but not sent. The pulses then form one train
   // that ends 15 pulses after the last trigger, which follows the last pixel by the trigger
-  // latency, as the first follows the first. An empty frame follows at once, so that the last
+  // latency, as the first follows the first. The length is allowed 3 pulses either way, because
+  // the last triggers are dropped in the cycles without a launch, and the clocks' phase moves each
+  // end of the train by up to a core cycle. An empty frame follows at once, so that the last
   // pixel's beat leaves the pads at the usual time. CONTROL bit 0 is cleared 24 core cycles after
   // the last pixel, once every trigger has been found and while pulses still wait, and the
   // waiting pulses must still be sent. Record output is off, since the records would overflow
@@ -732,8 +734,8 @@
       report_error($sformatf("trigger flood: TRIGGERS rose by %0d for 120 tracks", found));
     if (gaps > 0)
       report_error($sformatf("trigger flood: %0d gaps in the pulse train while pulses wait", gaps));
-    if (collected_pulses.size() < expected - 2 || collected_pulses.size() > expected + 2)
-      report_error($sformatf("trigger flood: %0d pulses, expected %0d within 2 for 15 waiting pulses",
+    if (collected_pulses.size() < expected - 3 || collected_pulses.size() > expected + 3)
+      report_error($sformatf("trigger flood: %0d pulses, expected %0d within 3 for 15 waiting pulses",
                              collected_pulses.size(), expected));
     pulses_lost += found - collected_pulses.size();
     send_empty(EXPIRY_FRAMES + 8);
@@ -950,6 +952,28 @@
     send_empty(2);
     wait_beats();
     expect_model_triggers(1, "span threshold");
+    settle();
+    write_threshold(TRACK_MIN_SPAN, 5);
+
+    // A span threshold lowered while a cluster of span 4 lives tests nothing by itself: the
+    // cluster gets no further run, so it must expire without a trigger or a record.
+    f = line('0, 12, 3, 6);
+    f[4][13] = 1'b1;
+    mark_triggers();
+    fork
+      write_threshold(TRACK_MIN_SPAN, 4, 16'h0000, 8'h00, 1);
+      begin
+        int sampled;
+        wait (ring_parked);
+        sampled = beats_sampled;
+        send_frame(f);
+        send_empty(EXPIRY_FRAMES + 8);
+        wait (beats_sampled == sampled + 2 * COLUMNS);
+        latch_release_at = $realtime;
+      end
+    join
+    wait_beats();
+    expect_model_triggers(0, "span threshold lowered over a living cluster");
     settle();
     write_threshold(TRACK_MIN_SPAN, 5);
 

@@ -103,10 +103,22 @@ class bench_runs;
   endfunction
 
   task automatic write_threshold(logic [6:0] address, int value, logic [15:0] undefined = 16'h0000,
-                                 logic [7:0] spare = 8'h00);
+                                 logic [7:0] spare = 8'h00, bit hold = 0);
     logic [15:0] answer;
-    int tag = ring_submit(1'b1, address, 16'(value) | undefined, 1, spare);
+    int tag;
     real when;
+    if (hold) begin
+      latch_release_at = 0.0;
+      ring_gate = 0;
+    end
+    tag = ring_submit(1'b1, address, 16'(value) | undefined, 1, spare);
+    if (hold) begin
+      wait (ring_parked);
+      wait (latch_release_at > 0.0);
+      if (latch_release_at > $realtime)
+        #(latch_release_at - $realtime);
+      ring_gate = 1;
+    end
     ring_wait_latched(tag, when);
     if (address == TRACK_MIN_PIXELS)
       model.min_pixels = value;
