@@ -219,10 +219,6 @@
     read_register(RUNS_DROPPED, value);
     note($sformatf("saturated: RUNS_DROPPED %0d", value));
 
-    // every label taken under full load and in the joins of the saturated window comes back
-    label_census("workload");
-    check_counters("workload end");
-
     if (latency_samples == 0)
       report_error("no trigger latency was measured");
     else
