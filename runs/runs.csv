@@ -54,3 +54,4 @@ run,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 039,"sign-off (--only lock,design,bench,coverage,mutants,faults)",f9c5959,,,,,,,"the interface description now states the 15 waiting trigger pulses, that queued records and waiting pulses are still sent after CONTROL bits 1 and 0 are cleared, and that the last beat before pix_clk stops waits at the pads; the directed run checks all three, six scratch faults each fail it, two planted (12 of 12 caught)"
 040,sign-off (whole),f9c5959,0.252,0.0,0.119,0,0,1331458,"SIGNOFF OPEN from a clean clone: same final DEF as runs 015 to 017, 020, 024, 026, 028, 030, 032, 034 and 036; only the ring runs open (simulator fault; tried again); the twelve planted faults each fail their bench run; own checks pass, the directed run's new cases on both netlists and with delays at both corners"
 041,"sign-off (--only lock,design,bench,coverage,mutants,faults)",771b317,,,,,,,"a threshold write over a living cluster and a STATUS clear against an event are stated; the directed run checks the first; 12 of 12 faults caught, coverage 100% and 100%, mutants 93% and 100%"
+042,sign-off (whole),8aa9a28,0.252,0.0,0.119,0,0,1331458,"SIGNOFF OPEN from a clean clone: same final DEF as runs 015 to 017, 020, 024, 026, 028, 030, 032, 034, 036 and 040; only the ring runs open (simulator fault; tried again); the twelve planted faults each fail their bench run; own checks pass, the threshold case on both netlists and with delays; a census at the end of the workload run lowered its power figure from 73.41 to 72.31 mW and was taken out again"
