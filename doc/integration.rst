@@ -400,20 +400,20 @@ stood open after the run:
   all three starts. Runs 014 to 018 used version 1.6d of the sign-off
   command, whose simulator is still the one with this fault; run 018 tried the
   two runs once more, and so did run 020, a whole run on a new machine, run
-  023, runs 024, 026, 028, 030, 032, 034 and 036, whole runs, and runs 025, 027,
-  029, 031 and 033, with the same failure. In runs 021 and 023 the ring run, test-mode
+  023, runs 024, 026, 028, 030, 032, 034, 036, 040 and 042, whole runs, and
+  runs 025, 027, 029, 031, 033 and 037, with the same failure. In runs 021 and 023 the ring run, test-mode
   phase included, passed on the final netlist with the layout's delays in the
   four-state simulator.
 * Gate-level runs with the final layout's delays (``make timing-sim`` and
-  ``make timing-scan``, runs 032, 034 and 036) cover the bench's ten runs, the two that the
+  ``make timing-scan``, runs 032, 034, 036, 040 and 042) cover the bench's ten runs, the two that the
   bench starts from random register values from a random start too (nine runs
   from registers at 0 in runs 023, 024, 026, 028 and 030), and the scan
   shift through the eight chains at 25 MHz with one capture edge, whose bits
   equal those of the same run without delays: all pass at the slow corner with the
   longest delays and at the fast corner with the shortest, the ring run's
   test-mode phase at the tester's 40 ns clock included. The judgement allows
-  setup and hold misses up to 30 ns after a reset assertion. Runs 032, 034
-  and 036 give the same counts of such misses, which in run 032 lie at most
+  setup and hold misses up to 30 ns after a reset assertion. Runs 032 to 042
+  give the same counts of such misses, which in run 032 lie at most
   10.8 ns after one, and the longest timed path from an assertion through the
   registers' clears to a register input is 15.5 ns at the slow corner
   (``make reset-reach``). No test patterns have been

@@ -99,9 +99,33 @@ both netlists and with the layout's delays included. Run 035
 bench accepted a RUNS counter that also counts the dropped runs; the interface
 description now gives the rule, the bench holds every run to it, and the fault
 is planted as a ninth. Run 036 (`runs/036_signoff_with_runs_rule.rst`, commit
-4dda1fb) is the latest plain `make signoff` from a clean clone: the same final
-DEF and figures as run 034, SIGNOFF OPEN with 30 groups passed and only the
-ring runs open, the nine planted faults caught, and every own check passed.
+4dda1fb), a plain `make signoff` from a clean clone, gave the same final DEF
+and figures as run 034, SIGNOFF OPEN with 30 groups passed and only the ring
+runs open, the nine planted faults caught, and every own check passed. Run 037
+tried the ring runs once more, with the same failure. Run 038
+(`runs/038_columns_past_the_fourth.rst`, commits ecfab3b and 389b682) gave the
+directed run 81 columns with more than four runs, which catch a run finder
+whose fourth run takes the later runs, now a tenth planted fault. Run 039
+(`runs/039_trigger_and_output_limits.rst`, commits dcad4e1 and f9c5959) stated
+and checked that at most 15 trigger pulses wait for the pin, that queued
+records and waiting pulses are still sent after CONTROL bits 1 and 0 are
+cleared, and that the last beat before `pix_clk` stops waits at the pads
+(findings B2 to B4 of the design review), with two more planted faults. Run
+040 (`runs/040_signoff_with_output_limits.rst`, commit f9c5959), a plain `make
+signoff` from a clean clone, gave the same final DEF and figures as run 036,
+SIGNOFF OPEN with 30 groups passed and only the ring runs open, the twelve
+planted faults caught, and every own check passed, the new cases with the
+layout's delays included. Run 041
+(`runs/041_threshold_write_and_status_clear.rst`, commit 771b317) stated what
+a threshold write does to a living cluster and that an event wins over a
+STATUS clear, and checks the first. Run 042
+(`runs/042_signoff_with_workload_census.rst`, commit 8aa9a28) is the latest
+plain `make signoff` from a clean clone: the same final DEF and figures as run
+040 but for the power at the workload, SIGNOFF OPEN with 30 groups passed and
+only the ring runs open, the twelve planted faults caught, and every own check
+passed. Its bench ended the workload run with a label census, which stretched
+the run that gives the activity for power and lowered that figure by 1.5%, so
+commit 2090fb0 took the census out again; the bench is otherwise run 042's.
 
 Release 1.1 has the layout first made in run 015 (`runs/015_no_overflow.rst`,
 commit e3f3554). It leaves out the rail stacks that crowded the parent-table
@@ -134,9 +158,9 @@ and `doc/clock_arrival.rst` are from release 1.1's layout.
 | throughput (`ops_per_frame`) | at least 27 | 27.00 | 27.00 | met |
 | trigger latency (`trigger_cycles`) | at most 22 | 16.82 | 16.82 | met |
 | coverage of lines and branches | 90% | 100% and 100% | 100% and 100% | met |
-| mutants caught | 85% and 70% | 93% (28 of 30) and 75% (15 of 20) | 93% and 75% | met; 93% and 100% (20 of 20) in runs 027, 028, 030, 032, 034 and 036 |
+| mutants caught | 85% and 70% | 93% (28 of 30) and 75% (15 of 20) | 93% and 75% | met; 93% and 100% (20 of 20) in runs 027, 028, 030, 032, 034, 036, 040 and 042 |
 | gate-level runs on both netlists | pass | all but the ring run's test-mode phase | all but the ring run's test-mode phase | open (simulator fault) |
-| gate-level runs with the final layout's delays: the bench runs, the scan shift and one capture (own checks) | pass | not run | nine runs pass at slow and fast (run 023); all ten pass (runs 032, 034 and 036) | met |
+| gate-level runs with the final layout's delays: the bench runs, the scan shift and one capture (own checks) | pass | not run | nine runs pass at slow and fast (run 023); all ten pass (runs 032, 034, 036, 040 and 042) | met |
 | power at the workload (typical) | measured | 73.2 mW | 73.4 mW | |
 | logic cells | about 31,000 | 71,693 synthesized | 71,693 synthesized | estimate corrected: it left out the label table's look-ups |
 
@@ -156,26 +180,26 @@ Open:
   two items stand in `signoff/pending` as a fault of the tool, and the own check
   `make ring-netlist` stands in for them and passes. Under the release bars a
   pending item counts as failed, so the chip cannot be signed off while the
-  tool has this fault. Tried again in runs 014 to 017, 020, 024, 026, 028, 030, 032, 034 and 036
-  and in eleven runs of `--only gatesim`, on run 016's build, in run 018
-  (`runs/018_retry_and_views_probe.rst`) on run 017's, in run 023 on run
-  020's, three in run 025 on run 024's, two in run 027 on run 026's, one
-  in run 029 on run 028's, one in run 031 on run 030's and one in run 033
-  on run 032's, with
-  the command's version 1.6d: the same failure each time. The own check
-  `make timing-sim` passes the ring run, test-mode phase included, on the
-  final netlist with the layout's delays at both corners (runs 021, 023 to
-  028, 030, 032, 034 and 036).
+  tool has this fault. Tried again in runs 014 to 017, 020, 024, 026, 028,
+  030, 032, 034, 036, 040 and 042 and in twelve runs of `--only gatesim`, on
+  run 016's build, in run 018 (`runs/018_retry_and_views_probe.rst`) on run
+  017's, in run 023 on run 020's, three in run 025 on run 024's, two in run
+  027 on run 026's, one in run 029 on run 028's, one in run 031 on run 030's,
+  one in run 033 on run 032's and one in run 037 on run 036's, with the
+  command's version 1.6d: the same failure each time. The own check `make
+  timing-sim` passes the ring run, test-mode phase included, on the final
+  netlist with the layout's delays at both corners (runs 021, 023 to 028, 030,
+  032, 034, 036, 040 and 042).
 * Gate-level runs with the final layout's delays (`make timing-sim`,
   `make timing-scan`) cover the bench's ten runs and the scan shift with one
-  capture edge (runs 032, 034 and 036; nine runs, all from registers at 0, in runs 023, 024,
+  capture edge (runs 032, 034, 036, 040 and 042; nine runs, all from registers at 0, in runs 023, 024,
   026, 028 and 030). The shower run with seed 2 and the second resets run
   start from random register values, as in the bench, the others from 0. The
   judgement allows setup and hold misses up to 30 ns after a reset assertion;
-  in runs 032, 034 and 036 each resets run has 975 such misses at the slow corner and 267
+  in runs 032 to 042 each resets run has 975 such misses at the slow corner and 267
   at the fast one, at most 10.8 ns after an assertion of its own run (measured in run 032). The own check `make reset-reach`
   times the longest path from an assertion through the registers' clears to a
-  register input at 15.5 ns at the slow corner (runs 032, 034 and 036),
+  register input at 15.5 ns at the slow corner (runs 032 to 042),
   inside the window; that the SRAM pins' misses in the window do no harm rests
   on the specification (no SRAM word written before a reset is
   read), since the kit's SRAM models do not act on a missed check. One capture
@@ -187,8 +211,11 @@ Open:
   that no run can tell it at the pins, and the scan input of a scan-out
   multiplexer, tied low in the RTL. The bench checks label numbers only in its
   case on chosen labels, and sees a label freed while in use only where the
-  label census runs. Columns with more than four runs, whose extra runs no
-  counter may count, occur only in the two shower runs (run 035).
+  label census runs, at the end of every run but the workload and ring runs. It checks that a
+  trigger found after CONTROL bit 0 is cleared is neither counted nor sent only
+  with no trigger in flight, and does not check that an event wins over a
+  STATUS clear in the same core cycle, since neither can be placed from the
+  pins (`tb/README.rst`).
 * The kit's extra DRC rules are left out of a release run of over 10,000 cells
   by the command, so run 017 did not run them. Run 019
   (`runs/019_extra_drc_rules.rst`) ran them with `--only drc` on release 1.1's
@@ -201,10 +228,14 @@ Open:
   of four isolated runs a column right after reset can empty the eight-label
   prefetch buffer, so that runs a few columns later are dropped and counted in
   LABELS_EXHAUSTED; and T7, the track test sees only the two ends of the long
-  axis, so arrival frames 1, 2, 2, 2, 1 along it pass. Finding B1 of the bench
-  is stated there too: the sweep passes at most about 4.2 records a frame, so
-  with more flagged clusters than that expiring a frame their labels are held
-  longer and fresh labels can run short (run 027).
+  axis, so arrival frames 1, 2, 2, 2, 1 along it pass. Findings B1, B2 and B4
+  of the bench are stated there too: the sweep passes at most about 4.2
+  records a frame, so with more flagged clusters than that expiring a frame
+  their labels are held longer and fresh labels can run short (run 027); at
+  most 15 trigger pulses wait for `rec_trigger`, so in a long burst some
+  triggers are counted in TRIGGERS and never sent; and the last beat before
+  `pix_clk` stops waits at the pads, with any trigger that it completes, until
+  the clock runs again (run 039).
 
 ## Building and testing
 
@@ -216,8 +247,8 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks, 
 through global and detailed placement with its checks, the equivalence of the
 placed netlist with the RTL, the sign-off command's early check on the placed
 DEF, and the floorplan and scan check, and prints a count of the steps (7 steps,
-about 7 minutes; 6 minutes 19 seconds from a clean clone of commit 4dda1fb with an
-empty HOME, in run 036). Other targets: `make bench`, `make place`, `make gds`,
+about 7 minutes; 6 minutes 34 seconds from a clean clone of commit 793ea9c with an
+empty HOME, in run 042). Other targets: `make bench`, `make place`, `make gds`,
 `make views` (GDS, LEF, Liberty at each corner, netlist, SPEF, SDC),
 `make layout-picture`, `make signoff` (everything from a clean checkout to GDS
 and views, then the sign-off command, which also plants the bugs of
@@ -227,10 +258,10 @@ current density, scan shift, the views against the flat layout, the ring
 run on both netlists, the strict antenna check with its test, and the ten bench
 runs and the scan shift and capture with the layout's delays with their tests,
 and the reach of a reset assertion against their window;
-46 to 47 minutes after the sign-off command in runs 032, 034 and 036, whose DRC
-with the kit's extra rules took 56 minutes in run 036, a plain run, and 22
-without them in run 017, a release run; the whole of run 036 took 1 hour 54
-minutes) and `make
+46 to 50 minutes after the sign-off command in runs 032 to 042, whose DRC
+with the kit's extra rules took 61 minutes in run 042, a plain run, and 22
+without them in run 017, a release run; the whole of run 042 took 2 hours 1
+minute) and `make
 model` (the two protocol models, outside CI).
 
 The tools that the project needs, beyond the IHP SG13G2 kit and
