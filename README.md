@@ -247,8 +247,8 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks, 
 through global and detailed placement with its checks, the equivalence of the
 placed netlist with the RTL, the sign-off command's early check on the placed
 DEF, and the floorplan and scan check, and prints a count of the steps (7 steps,
-about 7 minutes; 6 minutes 34 seconds from a clean clone of commit 793ea9c with an
-empty HOME, in run 042). Other targets: `make bench`, `make place`, `make gds`,
+about 7 minutes; 6 minutes 52 seconds from a clean clone of commit 4141e19 with an
+empty HOME, after run 042). Other targets: `make bench`, `make place`, `make gds`,
 `make views` (GDS, LEF, Liberty at each corner, netlist, SPEF, SDC),
 `make layout-picture`, `make signoff` (everything from a clean checkout to GDS
 and views, then the sign-off command, which also plants the bugs of
