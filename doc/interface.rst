@@ -50,8 +50,8 @@ Record port
 
 All record outputs change after the rising edge of ``rec_clk`` and are valid
 for the board at the next rising edge (output delay up to 6.0 ns into 10 pF).
-A record is 16 bytes, byte 0 first, each with ``rec_valid`` high for one cycle;
-bytes of one record are never interleaved with another. ``rec_trigger`` is
+A record is 16 bytes, byte 0 first, in 16 consecutive ``rec_clk`` cycles with
+``rec_valid`` high; bytes of one record are never interleaved with another. ``rec_trigger`` is
 high for one ``rec_clk`` cycle per trigger and is independent of ``rec_valid``.
 Two triggers in a row give two consecutive high cycles, so the board counts
 cycles with ``rec_trigger`` high. In a core reset (``rst_n`` or the core soft
@@ -110,8 +110,9 @@ the request was carried out (for a write to STATUS, the flags left after
 clearing; for a read-only or unlisted address, its value as read). The board
 shifts 32 bits, raises ``ring_latch`` for one edge, and reads the response
 while it shifts the next request in, so a frame is 33 edges and latch edges
-are at least 33 edges apart. The first response after reset reads as zero. The ring domain leaves
-reset two ``ring_clk`` edges after ``rst_n`` rises; those edges do not shift.
+are at least 33 edges apart. ``ring_clk`` may stop between any two edges. The
+first response after reset reads as zero. The ring domain leaves reset two
+``ring_clk`` edges after ``rst_n`` rises; those edges do not shift.
 
 ========  ====================  ======  ======  ===============================================
 address   register              access  reset   meaning
@@ -123,10 +124,11 @@ address   register              access  reset   meaning
 0x02      TRACK_MIN_SPAN        rw      5       track test: least span along the long axis
                                                 (6 bits)
 0x03      STATUS                rw1c    0       sticky flags: bit 0 run dropped for credit,
-                                                bit 1 label map empty, bit 2 record dropped,
-                                                bit 3 pixel FIFO overflow, bit 4 column
-                                                dropped, bit 5 equivalence dropped; bit 1
-                                                is also set while no label is FREE, and
+                                                bit 1 run dropped for want of a fresh
+                                                label, bit 2 record dropped, bit 3 pixel
+                                                FIFO overflow, bit 4 column dropped, bit
+                                                5 equivalence dropped; bit 1 is also set
+                                                while no label is FREE, and
                                                 bit 3 stays set until a core or pixel link
                                                 reset
 0x10      FRAMES                ro      0       frame markers seen
@@ -138,11 +140,11 @@ address   register              access  reset   meaning
 0x16      RECORDS_SENT          ro      0       records queued for the record port
 0x17      RECORDS_DROPPED       ro      0       records dropped on a full output queue
 0x18      COLUMNS_DROPPED       ro      0       beats beyond column 19
-0x19      FREE_LOW_WATER        ro      256     least number of FREE labels seen (the
-                                                eight labels of the prefetch buffer and
-                                                the one being moved into it are not
-                                                free, so it reads 247 once the buffer
-                                                has filled after reset)
+0x19      FREE_LOW_WATER        ro      256     least number of FREE labels seen; 256
+                                                while in reset, 247 from the first read
+                                                after it (the eight labels of the
+                                                prefetch buffer and the one being moved
+                                                into it are not free)
 0x1a      ENTRIES               ro      0       op-queue entries retired by the merge unit
 0x7f      ID                    ro      0x7a01  chip identifier
 ========  ====================  ======  ======  ===============================================

@@ -99,7 +99,10 @@ For each column c of frame f the labeler does the following.
    runs of column c-1 of frame f (in run order), then the stored runs of frame
    f-1 in column c-1, c and c+1 (in that order, each in run order). Labels read
    from frame f-1 are first replaced by their current root from the label
-   table. A frame f-1 slot whose valid bit is clear has no runs.
+   table. The labels of column c-1 of frame f are used as the labeler gave
+   them, so a run that touches two runs of column c-1 whose labels are already
+   linked still gives the equivalence, which counts in ENTRIES and among the
+   column's four. A frame f-1 slot whose valid bit is clear has no runs.
 3. A run with no touching label takes a fresh label. A run with touching
    labels takes the smallest of them. Each other distinct touching label
    gives an equivalence (run label, other label), in the order of step 2.
@@ -233,7 +236,8 @@ buffer of eight labels if there is room, so nine labels are held out of the
 map once the buffer is full. Taking a label out of the map sets its state to RESERVED, its root to itself, its last frame
 to the current frame and clears its flag, so that any look-up of the label
 answers itself even before the merge unit has seen the label's first entry.
-The labeler can take up to four buffered labels a cycle, lowest first.
+The labeler can take up to four buffered labels a cycle, lowest first, in run
+order.
 
 The parent table keeps, for each label that a link made a CHILD, its survivor
 (bits 7:0) and the frame number of the link (bits 15:8). It is two 256x16
@@ -494,7 +498,7 @@ The first beat after a reset ends is accepted when its ``pix_clk`` edge comes
 at least 3 ``pix_clk`` cycles after ``rst_n`` rises: two edges release the
 pixel synchronizer, and the core's own release must also have passed, which at
 some phases of the two clocks takes a third edge. A register read in the
-first ring frame after reset returns the reset value.
+first ring frame after reset is carried out as usual.
 
 Latency and throughput
 ----------------------
