@@ -353,9 +353,13 @@ A run of frame t gives the record R(run): count is the run's length, first =
 last = t, each axis' lo and hi are the run's range along it, every tlo and thi
 is t, fired is 0.
 
-Two records A (the older) and B combine into C as follows. Frame numbers are
-compared as 8-bit numbers modulo 256: x is earlier than y when (y - x) mod 256
-lies in 1 to 127.
+Two records A (the older) and B combine into C as follows, in the operation of
+an entry of frame t. Every frame held in A and B lies at or before t, and frame
+numbers are ordered by their age (t - x) mod 256: x is earlier than y when its
+age is larger, and frames of equal age are the same frame. A record of a
+cluster older than 255 frames holds its frames modulo 256: a run leaves its
+first, tlo and thi as they are, but a JOIN, which compares ages modulo 256, may
+take the other record's later frames as the earlier ones.
 
 * count = min(A.count + B.count, 1023),
 * first = the earlier of A.first and B.first (A.first when equal),
@@ -367,7 +371,9 @@ lies in 1 to 127.
 
 ADD writes combine(root record, R(run)). JOIN writes
 combine(combine(survivor record, dead record), R(run)) without the run when
-the entry has none. FRESH writes R(run).
+the entry has none, both combinations at the frame of the JOIN's entry, so the
+survivor's and the dead root's records are ordered by the same ages. FRESH
+writes R(run).
 
 The track test is made on every record that the unit writes. Let L be the axis
 with the largest hi - lo, the lowest index on a tie. The test holds when

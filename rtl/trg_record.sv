@@ -326,6 +326,7 @@ module trg_record
   record_t result;
 
   trg_record_combine u_combine (
+    .now          (r3_slot.frame),
     .oldest       (oldest),
     .middle       (operand),
     .middle_valid (r3_slot.fold),

@@ -2,6 +2,7 @@
 module trg_record_combine
   import trg_pkg::*;
 (
+  input  logic [7:0] now,
   input  record_t oldest,
   input  record_t middle,
   input  logic    middle_valid,
@@ -10,11 +11,17 @@ module trg_record_combine
   output record_t combined
 );
 
-  // frame order modulo 256
+  // Frame order by age, (now - x) mod 256, the larger age being earlier. Every
+  // frame in an operand lies at or before now, the operation's frame. A frame
+  // above now was reached before the frame number last wrapped, so it is
+  // older than any frame at or below now; within each side the smaller number
+  // is the older.
   function automatic logic earlier(input logic [7:0] x, input logic [7:0] y);
-    logic [7:0] difference;
-    difference = y - x;
-    return (difference != 8'd0) && !difference[7];
+    logic x_wrapped;
+    logic y_wrapped;
+    x_wrapped = x > now;
+    y_wrapped = y > now;
+    return (x_wrapped == y_wrapped) ? (x < y) : x_wrapped;
   endfunction
 
   // new low end wins

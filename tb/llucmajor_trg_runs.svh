@@ -815,6 +815,52 @@
     run_out();
   endtask
 
+  // Clusters older than 127 frames. A: the six pixels of column 7, rows 4 to 9, lit in 140
+  // frames; one trigger in the first and one record with every frame field but last at the first
+  // frame. B: a slow track, the neighbours (4,10), (5,10), (6,11), (7,11) and (8,12) along axis 0
+  // lit for 33 frames each, one after the other; it fires when the fifth arrives, 132 frames
+  // after the first, and its record has lo0 = 4 from the first frame and hi0 = 8 from the
+  // fifth pixel's.
+  task automatic old_clusters();
+    logic [7:0] start;
+    int received;
+    track_record_t r;
+    frame_t f;
+    int pixels [5][2] = '{'{4, 10}, '{5, 10}, '{6, 11}, '{7, 11}, '{8, 12}};
+    run_out();
+    wait_beats();
+    start = model.frame_number() + 8'd1;
+    received = records_received;
+    mark_triggers();
+    for (int k = 0; k < 140; k++)
+      send_frame(set_run('0, 7, 4, 9));
+    run_out();
+    expect_model_triggers(1, "cluster lit in 140 frames");
+    r = last_record_received;
+    if (records_received - received != 1)
+      report_error($sformatf("%0d records of the cluster lit in 140 frames, expected 1", records_received - received));
+    else if (r.count != 10'd840 || r.first != start || r.last != start + 8'd139 || r.tlo0 != start
+             || r.thi0 != start || r.tlo1 != start || r.thi1 != start || r.tlo2 != start || r.thi2 != start)
+      report_error($sformatf("cluster lit in 140 frames from frame %0d: %s", start, describe(r)));
+    wait_beats();
+    start = model.frame_number() + 8'd1;
+    received = records_received;
+    mark_triggers();
+    for (int k = 0; k < 165; k++) begin
+      f = '0;
+      f[pixels[k / 33][0]][pixels[k / 33][1]] = 1'b1;
+      send_frame(f);
+    end
+    run_out();
+    expect_model_triggers(1, "slow track over 165 frames");
+    r = last_record_received;
+    if (records_received - received != 1)
+      report_error($sformatf("%0d records of the slow track, expected 1", records_received - received));
+    else if (r.count != 10'd165 || r.first != start || r.last != start + 8'd164 || r.lo0 != 6'd4
+             || r.tlo0 != start || r.hi0 != 6'd8 || r.thi0 != start + 8'd132)
+      report_error($sformatf("slow track from frame %0d: %s", start, describe(r)));
+  endtask
+
   task automatic run_directed();
     frame_t f;
     int baseline;
@@ -1033,6 +1079,8 @@
     check_counters("trigger after a stopped pixel clock");
     output_off_with_queue();
     check_counters("record output disabled with records queued");
+    old_clusters();
+    check_counters("clusters older than 127 frames");
     label_census("directed");
     check_counters("directed end");
   endtask

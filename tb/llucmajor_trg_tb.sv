@@ -385,6 +385,7 @@ module llucmajor_trg_tb;
   real record_start = 0.0;
   real last_rec_rise = -1.0;
   int records_received = 0;
+  track_record_t last_record_received;
   int records_matched = 0;
   int records_loose = 0;
   int records_not_zero = 0;
@@ -487,6 +488,7 @@ module llucmajor_trg_tb;
   function automatic void take_record(track_record_t r, real start);
     int best = -1;
     records_received++;
+    last_record_received = r;
     if (r.fired !== 1'b1)
       report_error($sformatf("record with fired %b: %s", r.fired, describe(r)));
     if (r.zero !== '0) begin
@@ -527,11 +529,11 @@ module llucmajor_trg_tb;
 
   function automatic bit loose_candidate(track_record_t r);
     foreach (model.loose_record[i])
-      if (is_piece_of(r, model.loose_record[i]))
+      if (is_piece_of(r, model.loose_record[i], model.frame_number()))
         return 1;
     foreach (model.live[i]) begin
       int id = model.live[i];
-      if (model.alive[id] && model.find(id) == id && !model.exact[id] && is_piece_of(r, model.record[id]))
+      if (model.alive[id] && model.find(id) == id && !model.exact[id] && is_piece_of(r, model.record[id], model.frame_number()))
         return 1;
     end
     return 0;

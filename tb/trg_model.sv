@@ -68,19 +68,22 @@ package trg_model;
     return 0;
   endfunction
 
-  // frame numbers, modulo 256
-  function automatic bit is_earlier(logic [7:0] x, logic [7:0] y);
-    logic [7:0] difference;
-    difference = y - x;
-    return difference >= 8'd1 && difference <= 8'd127;
+  // frame numbers, modulo 256, ordered by their age at frame now: x is earlier than y when
+  // (now - x) mod 256 is larger than (now - y) mod 256
+  function automatic bit is_earlier(logic [7:0] x, logic [7:0] y, logic [7:0] now);
+    logic [7:0] x_age;
+    logic [7:0] y_age;
+    x_age = now - x;
+    y_age = now - y;
+    return x_age > y_age;
   endfunction
 
-  function automatic logic [7:0] earlier_of(logic [7:0] a, logic [7:0] b);
-    return is_earlier(b, a) ? b : a;
+  function automatic logic [7:0] earlier_of(logic [7:0] a, logic [7:0] b, logic [7:0] now);
+    return is_earlier(b, a, now) ? b : a;
   endfunction
 
-  function automatic logic [7:0] later_of(logic [7:0] a, logic [7:0] b);
-    return is_earlier(a, b) ? b : a;
+  function automatic logic [7:0] later_of(logic [7:0] a, logic [7:0] b, logic [7:0] now);
+    return is_earlier(a, b, now) ? b : a;
   endfunction
 
   // records
@@ -113,7 +116,8 @@ package trg_model;
   endfunction
 
   function automatic void lower(input logic [5:0] a, input logic [7:0] ta, input logic [5:0] b,
-                                input logic [7:0] tb, output logic [5:0] v, output logic [7:0] t);
+                                input logic [7:0] tb, input logic [7:0] now, output logic [5:0] v,
+                                output logic [7:0] t);
     if (a < b) begin
       v = a;
       t = ta;
@@ -122,12 +126,13 @@ package trg_model;
       t = tb;
     end else begin
       v = a;
-      t = earlier_of(ta, tb);
+      t = earlier_of(ta, tb, now);
     end
   endfunction
 
   function automatic void upper(input logic [5:0] a, input logic [7:0] ta, input logic [5:0] b,
-                                input logic [7:0] tb, output logic [5:0] v, output logic [7:0] t);
+                                input logic [7:0] tb, input logic [7:0] now, output logic [5:0] v,
+                                output logic [7:0] t);
     if (a > b) begin
       v = a;
       t = ta;
@@ -136,24 +141,25 @@ package trg_model;
       t = tb;
     end else begin
       v = a;
-      t = earlier_of(ta, tb);
+      t = earlier_of(ta, tb, now);
     end
   endfunction
 
-  function automatic track_record_t combine(track_record_t a, track_record_t b);
+  // now is the frame of the operation; every frame in a and b lies at or before it
+  function automatic track_record_t combine(track_record_t a, track_record_t b, logic [7:0] now);
     track_record_t c;
     int sum;
     c = a;
     sum = int'(a.count) + int'(b.count);
     c.count = sum > 1023 ? 10'd1023 : 10'(sum);
-    c.first = earlier_of(a.first, b.first);
-    c.last = later_of(a.last, b.last);
-    lower(a.lo0, a.tlo0, b.lo0, b.tlo0, c.lo0, c.tlo0);
-    upper(a.hi0, a.thi0, b.hi0, b.thi0, c.hi0, c.thi0);
-    lower(a.lo1, a.tlo1, b.lo1, b.tlo1, c.lo1, c.tlo1);
-    upper(a.hi1, a.thi1, b.hi1, b.thi1, c.hi1, c.thi1);
-    lower(a.lo2, a.tlo2, b.lo2, b.tlo2, c.lo2, c.tlo2);
-    upper(a.hi2, a.thi2, b.hi2, b.thi2, c.hi2, c.thi2);
+    c.first = earlier_of(a.first, b.first, now);
+    c.last = later_of(a.last, b.last, now);
+    lower(a.lo0, a.tlo0, b.lo0, b.tlo0, now, c.lo0, c.tlo0);
+    upper(a.hi0, a.thi0, b.hi0, b.thi0, now, c.hi0, c.thi0);
+    lower(a.lo1, a.tlo1, b.lo1, b.tlo1, now, c.lo1, c.tlo1);
+    upper(a.hi1, a.thi1, b.hi1, b.thi1, now, c.hi1, c.thi1);
+    lower(a.lo2, a.tlo2, b.lo2, b.tlo2, now, c.lo2, c.tlo2);
+    upper(a.hi2, a.thi2, b.hi2, b.thi2, now, c.hi2, c.thi2);
     c.fired = a.fired | b.fired;
     return with_order(c);
   endfunction
@@ -187,8 +193,9 @@ package trg_model;
     return a == b;
   endfunction
 
-  // a record that could be a piece of the cluster whose whole record is whole
-  function automatic bit is_piece_of(track_record_t piece, track_record_t whole);
+  // a record that could be a piece of the cluster whose whole record is whole, both ending at or
+  // before frame now
+  function automatic bit is_piece_of(track_record_t piece, track_record_t whole, logic [7:0] now);
     logic [7:0] frames [8];
     if (whole.count != 10'd1023 && piece.count > whole.count)
       return 0;
@@ -197,7 +204,7 @@ package trg_model;
       return 0;
     frames = '{piece.first, piece.last, piece.tlo0, piece.thi0, piece.tlo1, piece.thi1, piece.tlo2, piece.thi2};
     foreach (frames[i])
-      if (is_earlier(frames[i], whole.first) || is_earlier(whole.last, frames[i]))
+      if (is_earlier(frames[i], whole.first, now) || is_earlier(whole.last, frames[i], now))
         return 0;
     return 1;
   endfunction
@@ -429,7 +436,7 @@ package trg_model;
         end
         alive[id] = 0;
         live_count--;
-        if (!exact[id] || last_index[id] - first_index[id] >= 127) begin
+        if (!exact[id] || last_index[id] - first_index[id] >= 256) begin
           loose_clusters_expired++;
           loose_record.push_back(record[id]);
           loose_expiry.push_back(frame_index);
@@ -715,7 +722,7 @@ package trg_model;
       // the union itself, whose record does not depend on the order
       whole = own;
       foreach (roots[r])
-        whole = combine(whole, record[roots[r]]);
+        whole = combine(whole, record[roots[r]], own.first);
       foreach (roots[r]) begin
         parent[roots[r]] = id;
         if (first_index[roots[r]] < first_index[id])
@@ -778,7 +785,7 @@ package trg_model;
       current_fired = fired_of(first_root, roots, fired_bits);
       joined.push_back(first_root);
       if (leading_add == 1 || roots.size() == 1) begin
-        current = combine(current, own);
+        current = combine(current, own, own.first);
         run_added = 1;
         if (!current_fired && track_test(current, min_pixels, min_span)) begin
           triggered = 1;
@@ -791,9 +798,9 @@ package trg_model;
         if (joined.find_first_index(x) with (x == root).size() > 0)
           continue;
         incoming = fired_of(root, roots, fired_bits);
-        current = combine(current, record[root]);
+        current = combine(current, record[root], own.first);
         if (!run_added) begin
-          current = combine(current, own);
+          current = combine(current, own, own.first);
           run_added = 1;
         end
         if (!current_fired && !incoming && track_test(current, min_pixels, min_span)) begin
