@@ -86,4 +86,5 @@ export SKIP_LAST_GASP = 1
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(flow_dir)/route_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL = $(flow_dir)/route_limits.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

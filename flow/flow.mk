@@ -114,10 +114,10 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts_prepare.tcl flow
 # Global routing with repair and antenna diodes, detailed routing, fill cells
 route: $(FLOW_RESULTS)/5_route.odb
 
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/route_prepare.tcl
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/route_prepare.tcl flow/route_limits.tcl
 	$(flow_stages) do-5_1_grt
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb tools/route_repair.tcl
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb tools/route_repair.tcl constraints/llucmajor_trg_shift.sdc
 	$(flow_stages) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database, DEF (written before extraction), netlist and parasitics
