@@ -151,14 +151,16 @@ $(FLOW_FINAL)/$(FLOW_TOP).odb: $(FLOW_RESULTS)/6_final.def flow/def_database.tcl
 # parasitics and constraints
 views: $(FLOW_VIEWS)/$(FLOW_TOP)_typ.lib
 
-$(FLOW_VIEWS)/$(FLOW_TOP)_typ.lib: $(FLOW_GDS) flow/views.tcl
+$(FLOW_VIEWS)/$(FLOW_TOP)_typ.lib: $(FLOW_GDS) flow/views.tcl constraints/llucmajor_trg_shift.sdc
 	mkdir -p $(FLOW_VIEWS)
 	for corner in slow fast typ; do \
 	  $(flow_stages) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=7_views_$$corner VIEW_CORNER=$$corner \
 	    VIEW_DIR=$(abspath $(FLOW_VIEWS)) VIEW_SDC=$(abspath $(FLOW_SDC)) > /dev/null || exit 1; \
 	done
+	$(flow_stages) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=7_views_shift VIEW_CORNER=typ \
+	  VIEW_DIR=$(abspath $(FLOW_VIEWS)) VIEW_SHIFT_SDC=$(abspath constraints/llucmajor_trg_shift.sdc) > /dev/null
+	grep -q '^set_propagated_clock' $(FLOW_VIEWS)/$(FLOW_TOP)_shift.sdc
 	cp $(FLOW_GDS) $(FLOW_VIEWS)/$(FLOW_TOP).gds
-	cp constraints/llucmajor_trg_shift.sdc $(FLOW_VIEWS)/$(FLOW_TOP)_shift.sdc
 	ls $(FLOW_VIEWS)
 
 # Picture of the final GDS

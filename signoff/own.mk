@@ -266,3 +266,13 @@ timing-sim-test: $(OWN_NETLIST) $(OWN_TSIM)/slow.sdf $(OWN_TSIM_SCRIPTS) scripts
 	  cat $(OWN_TSIM)/test.txt; echo "TSIM TEST FAIL: the run with a 5 ns clock passed"; exit 1; fi
 	grep -m 3 -E '^TSIM fault: \$$[a-z]+ at .* on llucmajor_trg_tb' $(OWN_TSIM)/test.txt
 	@echo "TSIM TEST PASS: the judgement fails the run with a 5 ns clock on its timing checks"
+
+# Scan shift timing at the fast corner from the delivered views read alone, a measurement
+# outside own-checks: the final netlist, the fast SPEF and the delivered shift-mode constraints
+shift-view: scripts/shift_view_hold.tcl
+	mkdir -p $(OWN_OUT)
+	SHIFT_VIEW_LIBS='$(OWN_VIEW_FAST_LIBS)' SHIFT_VIEW_NETLIST=$(OWN_VIEWS)/$(OWN_TOP).v \
+	SHIFT_VIEW_SPEF=$(OWN_VIEWS)/$(OWN_TOP)_fast.spef SHIFT_VIEW_SDC=$(OWN_VIEWS)/$(OWN_TOP)_shift.sdc \
+	$(call own_layout_check,scripts/shift_view_hold.tcl,$(OWN_OUT)/shift_view.log)
+	grep '^shift view:' $(OWN_OUT)/shift_view.log
+
