@@ -276,10 +276,7 @@ shift-view: scripts/shift_view_hold.tcl
 	$(call own_layout_check,scripts/shift_view_hold.tcl,$(OWN_OUT)/shift_view.log)
 	grep '^shift view:' $(OWN_OUT)/shift_view.log
 
-# Setup slack into the record unit's R4 register at the slow corner, a measurement outside
-# own-checks, read with the sign-off command's parasitics
-record-stage: scripts/record_stage_timing.tcl
-	mkdir -p $(OWN_OUT)
-	STAGE_LEFS='$(OWN_LEFS)' STAGE_LIBS='$(OWN_SLOW_LIBS)' STAGE_DEF=$(OWN_DEF) STAGE_SPEF=$(OWN_SPEF_SLOW) \
-	STAGE_SDC=$(OWN_SDC_FUNC) $(call own_layout_check,scripts/record_stage_timing.tcl,$(OWN_OUT)/record_stage.log)
-	grep '^record stage:' $(OWN_OUT)/record_stage.log
+# Setup slack into the record unit's R4 register, by field, from the sign-off command's
+# per-endpoint slacks at the slow corner; a measurement outside own-checks
+record-stage: scripts/record_stage_slack.py
+	python3 scripts/record_stage_slack.py $(OWN_SIGNOFF_OUT)/timing/func/slow_1p08V_125C/sta.tsv
