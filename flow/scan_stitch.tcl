@@ -45,6 +45,43 @@ proc first_sync_stage {inst root} {
   return 0
 }
 
+# First stage of a reset synchronizer: its D is tied high, and its Q goes, through buffers at
+# most, to the D of a flip-flop of the same tree, the second stage.
+proc first_reset_stage {inst root} {
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL" ||
+      [[[[$net getFirstOutput] getInst] getMaster] getName] ne "sg13g2_tiehi"} {
+    return 0
+  }
+  set nets [list [[$inst findITerm Q] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set sink [$iterm getInst]
+      set master [[$sink getMaster] getName]
+      if {[regexp {^sg13g2_buf_} $master]} {
+        lappend nets [[$sink findITerm X] getNet]
+      } elseif {[string match "sg13g2_sdfrbp*" $master] && [[$iterm getMTerm] getName] eq "D" &&
+                [clock_root [$sink findITerm CLK]] eq $root} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# A chain must not pass from a synchronizer's first stage to anything but its second stage:
+# not to a lockup latch, a chain's next tree or the scan-out multiplexer.
+proc sync_stage {inst root} {
+  return [expr {[first_sync_stage $inst $root] || [first_reset_stage $inst $root]}]
+}
+
 proc output_net {inst} {
   set net [[$inst findITerm Q] getNet]
   if {$net eq "NULL"} {
@@ -82,17 +119,26 @@ foreach size_root [lsort -integer -decreasing -index 0 $sizes] {
     lappend keyed [list $row $along $inst]
     dict set tree_of $inst $root
   }
+  set tree_order {}
   foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend order [lindex $item 2]
+    lappend tree_order [lindex $item 2]
   }
+  # The last flip-flop of a tree is followed by a lockup latch or a chain's end.
+  set count [llength $tree_order]
+  if {$count > 1 && [sync_stage [lindex $tree_order end] $root]} {
+    set tree_order [linsert [lrange $tree_order 0 end-1] end-1 [lindex $tree_order end]]
+  }
+  lappend order {*}$tree_order
 }
 
 # Chain heads
 # Each chain starts on a flip-flop of the pixel tree, so that the path from its pix_data pad
 # is timed against pix_clk like the pixel port itself, and not as a crossing into the core.
+# A lockup latch follows each head, so no head is a synchronizer's first stage.
 set heads {}
 foreach inst $order {
-  if {[llength $heads] < $chain_count && [string match "*u_pix_clock_mux*" [dict get $tree_of $inst]]} {
+  set root [dict get $tree_of $inst]
+  if {[llength $heads] < $chain_count && [string match "*u_pix_clock_mux*" $root] && ![sync_stage $inst $root]} {
     lappend heads $inst
   }
 }
@@ -110,7 +156,7 @@ set cuts {0}
 for {set i 1} {$i <= $chain_count} {incr i} {
   set end [expr {($total * $i) / $chain_count}]
   set last [lindex $order [expr {$end - 1}]]
-  if {[first_sync_stage $last [dict get $tree_of $last]]} {
+  if {[sync_stage $last [dict get $tree_of $last]]} {
     set before [lindex $order [expr {$end - 2}]]
     lset order [expr {$end - 2}] $last
     lset order [expr {$end - 1}] $before
