@@ -1,13 +1,16 @@
 # Repair on extracted wires after detailed routing
 
 # This extraction is nominal, while sign-off's slow corner has 1.12 times its capacitance,
-# which reads the hundred worst paths 0.35 to 0.44 ns better here, so this repair aims
-# 0.45 ns past zero. Clock branches stay as built, as in the earlier repairs, and hold keeps
-# the flow's 0.1 ns. Up to three rounds: in run 043 the first round ended at +0.09 ns here,
-# -0.30 ns at sign-off, and the second reached +0.57 ns here. An earlier layout's second
-# round stopped the tool with an internal error in its slew repair, whose log lines are kept
-# beside this script; the slew repair after global routing now leaves that round little to do.
-repair_routed_timing -rounds 3 -setup_margin 0.45 -hold_margin 0.1 \
+# which read the hundred worst paths of earlier layouts 0.35 to 0.44 ns better here. In run
+# 043 a layout that this repair had brought to +0.50 ns here read +0.06 ns at sign-off, its
+# worst path a frame-store read with 0.16 pF on the SRAM's output register, so the repair
+# aims 0.6 ns past zero; that layout then read +0.16 ns. Clock branches stay as built, as in
+# the earlier repairs, and hold keeps the flow's 0.1 ns. Up to three rounds: in run 043 the
+# first round of another layout ended at +0.09 ns here, -0.30 ns at sign-off, and its second
+# reached +0.57 ns here. An earlier layout's second round stopped the tool with an internal
+# error in its slew repair, whose log lines are kept beside this script; the slew repair
+# after global routing now leaves that round little to do.
+repair_routed_timing -rounds 3 -setup_margin 0.6 -hold_margin 0.1 \
   -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] -repair_args {-skip_last_gasp}
 
 # Hold in the shift mode on the routed wires
