@@ -275,6 +275,66 @@ global_connect
 set_dont_touch [get_cells rec_clk_pad_driver]
 set_dont_touch [get_nets rec_clk_pad]
 
+# Gated branches
+# The tree builder balances the branches behind clock gates against the free-running ones
+# only coarsely. In run 045 the output queue's entries 0, 1, 6 and 7 and the record unit's
+# survivor and written-record registers came 0.5 to 0.55 ns after the other flip-flops at the
+# sign-off command's slow corner, and the skew over flip-flops and SRAM ports was 0.748 ns
+# against 0.6. A gate whose flip-flops arrive more than 0.1 ns after the mean of all has its
+# clock pin hung on an earlier net of the tree, aimed at its present arrival less the lag.
+proc gated_sinks {net} {
+  set sinks {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+        set output [$inst findITerm X]
+        if {$output eq "NULL"} {
+          set output [$inst findITerm Y]
+        }
+        if {[$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      } elseif {[[$inst getMaster] isSequential]} {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+estimate_parasitics -placement
+set gate_index 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set sinks [gated_sinks [[$inst findITerm GCLK] getNet]]
+  if {[llength $sinks] == 0 || [llength [get_property [get_pins [$clock_pin getName]] clocks]] == 0} {
+    continue
+  }
+  set lag [expr {[mean_arrival $sinks] - $::flop_arrival}]
+  if {$lag <= 0.1} {
+    continue
+  }
+  set target [expr {[get_property [get_pins [$clock_pin getName]] arrival_max_rise] - $lag}]
+  lappend old_nets [$clock_pin getNet]
+  $clock_pin disconnect
+  hang_on_tree [list $clock_pin] [iterm_location $clock_pin] $target "clock_gate_$gate_index" 1200
+  estimate_parasitics -placement
+  puts [format "Clock tree: %s with %d flip-flops %.3f ns late, now %.3f ns from the mean" [$inst getName] \
+    [llength $sinks] $lag [expr {[mean_arrival $sinks] - $::flop_arrival}]]
+  incr gate_index
+}
+puts "Clock tree: $gate_index gated branches hung earlier"
+
 # Leaf buffers left without loads go.
 foreach net [lsort -unique $old_nets] {
   if {[llength [$net getITerms]] == 1} {
