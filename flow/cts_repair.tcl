@@ -335,14 +335,21 @@ foreach inst [$block getInsts] {
 }
 puts "Clock tree: $gate_index gated branches hung earlier"
 
-# Leaf buffers left without loads go.
-foreach net [lsort -unique $old_nets] {
-  if {[llength [$net getITerms]] == 1} {
+# Buffers left without loads go, and so does each buffer that is left without loads by that,
+# up the tree. Run 046 kept one whose only load had been such a buffer.
+set queue [lsort -unique $old_nets]
+while {[llength $queue] > 0} {
+  set queue [lassign $queue net]
+  if {[llength [$net getITerms]] == 1 && [$net getFirstOutput] ne "NULL"} {
     set driver [[$net getFirstOutput] getInst]
+    if {![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+      continue
+    }
     set input [[$driver findITerm A] getNet]
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $net
     puts "Clock tree: removed the empty leaf on [$input getName]"
+    lappend queue $input
   }
 }
 
