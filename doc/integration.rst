@@ -10,10 +10,11 @@ scan test, power and the hand-off views. The pins and registers themselves are
 specified in the interface description (title "Llucmajor-TRG interface",
 section "Pins"), and the function in the specification.
 
-Figures name the run that made them. All of them come from run 017, the whole
-sign-off with the release bars of commit 1baf805 (release 1.1). A figure that
-the repository and the reports do not give is marked as not given, and a
-derived figure shows how it was derived.
+Figures name the run that made them. Those of the layout come from run 046,
+the whole sign-off of commit 13d4014, the first layout with the record unit's
+frame order by age; a figure of an earlier layout says so. A figure that the
+repository and the reports do not give is marked as not given, and a derived
+figure shows how it was derived.
 
 Pads and leads
 --------------
@@ -121,21 +122,21 @@ sign-off use the I/O cells' characterization at 3.3 V typical (3.0 V slow, 3.6
 V fast), so IOVDD is taken as 3.3 V nominal. Every supply pad of one kind must
 be connected, because the grid and the pad ring were judged with all of them.
 
-The sign-off power run on the final netlist gave 73.4 mW at the typical corner
+The sign-off power run on the final netlist gave 74.6 mW at the typical corner
 on the testbench's sustained workload. Of that, 8.67 mW is in the pad cells
-and 64.74 mW in the core, which is the power that the static IR-drop run spread
-over the VDD grid. The core current is therefore 64.74 mW / 1.2 V = 53.95 mA,
+and 65.92 mW in the core, which is the power that the static IR-drop run spread
+over the VDD grid. The core current is therefore 65.92 mW / 1.2 V = 54.94 mA,
 returned on VSS. The IR-drop outputs give currents per grid segment and not per
-pad, so the split between the pads is not given. Spread evenly it is 6.7 mA
-per pad. The largest single grid current the solver reported is 8.74 mA on VDD
-and 9.71 mA on VSS. The static drop was 0.36% (4.33 mV) on VDD and 0.32% (3.84
+pad, so the split between the pads is not given. Spread evenly it is 6.9 mA
+per pad. The largest single grid current the solver reported is 8.80 mA on VDD
+and 9.78 mA on VSS. The static drop was 0.44% (5.31 mV) on VDD and 0.40% (4.83
 mV) on VSS against 3%.
 
 ======================================  ==========  ======================================
 supply                                  pairs       current at the workload
 ======================================  ==========  ======================================
-VDD and VSS (core, SRAM array)          8           53.95 mA in all, 6.7 mA a pair on
-                                                    average (run 017 power and IR runs)
+VDD and VSS (core, SRAM array)          8           54.94 mA in all, 6.9 mA a pair on
+                                                    average (run 046 power and IR runs)
 IOVDD and IOVSS (pad cells and loads)   4           not given by the sign-off; see below
 ======================================  ==========  ======================================
 
@@ -164,15 +165,15 @@ ring_clk    10 MHz        board, lead 65                    ring sampled on risi
 
 ``core_clk`` enters at the south-west corner and is balanced across the whole
 core. From its pad the latest flip-flop or SRAM clock pin is reached after
-2.307 ns at the slow corner and 0.999 ns at the fast one (limit 3.5 ns). The
-skew over the flip-flops and the sampling times of the SRAM ports is 0.189 ns
-at the fast corner and 0.451 ns at the slow one, within the 0.6 ns limit. At
-the slow corner it spans from 1.940 ns at the earliest flip-flops of the record
-unit (``u_core.u_record``) to 2.390 ns at the sampling time of the parent-table
-SRAMs (``u_core.pt0``, ``u_core.pt1``) and the record SRAM ``u_core.rc2``. The
-full table is generated into "Clock arrival of core_clk" by ``make
-clock-arrival``; the copy in the repository was made from the same layout in
-run 015.
+2.600 ns at the slow corner and 1.077 ns at the fast one (limit 3.5 ns). The
+skew over the flip-flops and the sampling times of the SRAM ports is 0.225 ns
+at the fast corner and 0.545 ns at the slow one, within the 0.6 ns limit. At
+the slow corner it spans from 2.054 ns at the earliest flip-flops of the label
+table and the labeler to 2.600 ns at the latest of the merge unit
+(``u_core.u_merge``). The full table is generated into "Clock arrival of
+core_clk" by ``make clock-arrival``; the copy in the repository was made in
+run 046, whose measurement also reported a clock buffer left without loads
+(and so without parasitics), which commit a99d539 removes.
 
 ``pix_clk`` and ``ring_clk`` are asynchronous to ``core_clk``. ``pix_clk`` may
 stop between frames, but the chip takes a beat in only at the edge after the
@@ -188,34 +189,41 @@ Port timing at the board
 The constraints budget every port from its own clock's edge at the chip's
 pads, with 10 pF on each output and a board driver like ``sg13g2_buf_4`` on
 each input. The table gives the budgets and what the final layout makes of
-them. The chip figures come from ``make views-check`` on the views of run 017's
+them. The chip figures come from ``make views-check`` on the views of run 046's
 layout (the flow's own extraction, pessimism removal off), worst over the pins
 of each port and over the corners.
 
 ============================================  ==============================  ====================================
-port                                          budget at the pads              chip, run 017 layout
+port                                          budget at the pads              chip, run 046 layout
 ============================================  ==============================  ====================================
-``pix_data``, ``pix_frame``                   change 1.0 ns to 4.0 ns after   setup slack 1.106 ns (slow), hold
-                                              ``pix_clk`` rises, captured on  slack 1.085 ns (typical) and 1.065
+``pix_data``, ``pix_frame``                   change 1.0 ns to 4.0 ns after   setup slack -0.405 ns (slow), hold
+                                              ``pix_clk`` rises, captured on  slack 2.056 ns (typical) and 1.680
                                               the next rising edge            ns (fast)
-``rec_data``, ``rec_valid``, ``rec_trigger``  change after ``rec_clk`` rises  change 3.16 to 5.97 ns after the
-                                              and are valid 6.0 ns before     ``rec_clk`` edge (slow), 1.77 to
-                                              the next rising edge, into 10   3.77 ns (typical), 1.07 to 2.54 ns
-                                              pF                              (fast), setup slack 1.43 ns, hold
-                                                                              slack 0.62 ns
-``ring_din``, ``ring_latch``                  change 0 ns to 45 ns after      setup slack 44.77 ns (slow), hold
-                                              ``ring_clk`` rises              slack 0.70 ns (fast)
-``ring_dout``                                 valid 50 ns after ``ring_clk``  changes 6.05 ns (fast) to 15.98 ns
+``rec_data``, ``rec_valid``, ``rec_trigger``  change after ``rec_clk`` rises  change 2.55 to 4.88 ns after the
+                                              and are valid 6.0 ns before     ``rec_clk`` edge (slow), 1.40 to
+                                              the next rising edge, into 10   3.09 ns (typical), 0.85 to 2.13 ns
+                                              pF                              (fast), setup slack 2.42 ns, hold
+                                                                              slack 0.35 ns
+``ring_din``, ``ring_latch``                  change 0 ns to 45 ns after      setup slack 44.76 ns (slow), hold
+                                              ``ring_clk`` rises              slack 0.62 ns (fast)
+``ring_dout``                                 valid 50 ns after ``ring_clk``  changes 5.94 ns (fast) to 15.72 ns
                                               rises, into 10 pF               (slow) after the ``ring_clk`` edge
 ============================================  ==============================  ====================================
 
 Each setup and hold slack already includes the constraints' clock uncertainty
-(3% of the period for setup, 50 ps for hold) and the 5% on-chip variation. The
-pixel inputs can therefore arrive up to 4.0 + 1.106 = 5.106 ns after the
-``pix_clk`` edge at the pad, and may change as early as 0.065 ns before the
-edge (1.0 - 1.065 ns). The board samples the record outputs on the rising edge
-of ``rec_clk`` that follows the edge they changed after, so the board has
-14.815 - 5.969 = 8.846 ns of setup and 1.07 ns of hold, less its own trace skew
+(3% of the period for setup, 50 ps for hold) and the 5% on-chip variation.
+By these figures the pixel inputs must arrive by 4.0 - 0.405 = 3.595 ns after
+the ``pix_clk`` edge at the pad, 0.405 ns inside the budget, and may change as
+early as 0.680 ns before the edge (1.0 - 1.680 ns). The sign-off command, with its own extraction and the same
+constraints, reads the worst pixel setup at +0.938 ns at the slow corner and
+so finds the budget met; the two sessions differed by about as much on
+release 1.1's layout (+1.106 ns here against +2.346 ns at the command, run
+043), and the cause of that difference has not been found. The pixel inputs
+lost about 1.4 ns of setup against release 1.1 to the shift-mode hold repair
+on the routed wires, which delays the tester's inputs into the pixel
+registers. The board samples the record outputs on the rising edge of
+``rec_clk`` that follows the edge they changed after, so the board has
+14.815 - 4.88 = 9.93 ns of setup and 0.85 ns of hold, less its own trace skew
 between ``rec_clk`` and the data. ``rst_n`` has no board budget: its path to the reset
 synchronizers is held to one core period.
 
@@ -253,7 +261,10 @@ While a domain is in reset its port accepts nothing:
   ``rec_clk`` stays low. A record in mid-transfer is lost, and the next record
   after the reset starts with byte 0. The reset reaches the record pins through
   its buffer tree, the output registers and their hold delay chains: in a trial
-  of run 021 at the slow corner the pins settled 21.2 ns after ``rst_n`` fell.
+  of run 021 on release 1.1's layout, at the slow corner, the pins settled
+  21.2 ns after ``rst_n`` fell; this has not been measured on the current
+  layout, whose gate-level runs with delays allow the record port 30 ns after
+  an assertion.
 * ring: the shift register neither shifts nor latches. The ring leaves reset two
   ``ring_clk`` edges after ``rst_n`` rises, and those edges do not shift. The
   first response after reset reads as zero.
@@ -287,8 +298,9 @@ chain  scan in (lead)      scan out (lead)      flip-flops   lockup latches
 =====  ==================  ===================  ===========  ==============
 
 The lengths and latches are those that the own scan-shift check traced and
-shifted on run 017's final netlist (9,096 flip-flops, no wrong bit). Each chain
-starts on a flip-flop of the pixel tree. Where a chain passes from one clock
+shifted on run 046's final netlist (9,096 flip-flops, no wrong bit). Each chain
+starts on a flip-flop of the pixel tree, and no chain passes from a
+synchronizer's first stage to anything but its second stage. Where a chain passes from one clock
 tree into another, a lockup latch follows the last flip-flop of the first tree
 and is open while that flip-flop's clock is low.
 
@@ -304,7 +316,7 @@ directly. The shift through all eight chains and one capture were simulated on
 the final netlist with the layout's delays at the slow and fast corners, inputs
 changing 20 ns after each edge and outputs read 20 ns after it: no timing check
 failed, and the captured bits equalled those of the same run without delays
-(run 023, ``make timing-scan``). The registers behind the SRAMs' read ports
+(run 046, ``make timing-scan``). The registers behind the SRAMs' read ports
 captured unknown bits there, because that run writes no SRAM word before it
 reads one.
 
@@ -318,22 +330,22 @@ it never reads a word that has not been written since reset.
 Power
 -----
 
-The sign-off power run gave 73.4 mW at the typical corner (1.2 V, 25 C) on the
-testbench's sustained workload, against the specification's estimate of about
-90 mW. It splits as follows.
+The sign-off power run of run 046 gave 74.6 mW at the typical corner (1.2 V,
+25 C) on the testbench's sustained workload, against the specification's
+estimate of about 90 mW. It splits as follows.
 
 =====================  =========  =====================  =========
 by kind                mW         by group               mW
 =====================  =========  =====================  =========
-internal               54.69      sequential             41.05
-switching              18.70      clock                  16.87
+internal               55.14      sequential             41.10
+switching              19.44      clock                  18.12
 leakage                0.02       pad cells              8.67
                                   SRAM macros            4.75
-                                  combinational          2.06
-total                  73.41      total                  73.41
+                                  combinational          1.95
+total                  74.60      total                  74.60
 =====================  =========  =====================  =========
 
-Each figure is rounded to 0.01 mW, so the groups add to 73.40.
+Each figure is rounded to 0.01 mW, so the groups add to 74.59.
 
 No power figure is given at the slow or fast corner, nor for the scan test.
 
@@ -355,26 +367,30 @@ file                             contents
                                  fillers
 ``llucmajor_trg_<corner>.spef``  parasitics at each corner
 ``llucmajor_trg_func.sdc``       working-mode constraints as the flow read them
-``llucmajor_trg_shift.sdc``      scan shift constraints
+``llucmajor_trg_shift.sdc``      scan shift constraints as the flow read them
 ===============================  ===============================================
+
+Both constraint files are written from the routed database with the clock
+tree built, so each propagates its clocks when read alone.
 
 The timing models are written from the working-mode constraints with the
 clock tree in place, each corner in a session of its own with only that
 corner's libraries loaded, since with several corners loaded a model takes
-the slow corner's clock-to-output at the fast one too. In run 017's views the
+the slow corner's clock-to-output at the fast one too. In run 046's views the
 clock-to-output from ``core_clk`` to ``rec_data[0]`` at the smallest load of
-the tables is 9.748 ns slow, 6.029 ns typical and 4.101 ns fast. The
-constraints give every input the board's driving cell; run 018 wrote the slow
-and fast models again without it, and every number equalled run 017's to the
-last printed digit, so the models' arcs do not count the driver. They carry no
+the tables is 9.884 ns slow, 6.137 ns typical and 4.164 ns fast. The
+constraints give every input the board's driving cell; on release 1.1's
+layout run 018 wrote the slow and fast models again without it, and every
+number equalled run 017's to the last printed digit, so the models' arcs do
+not count the driver. They carry no
 on-chip variation of their own, so the board's timing run applies its derates
 to them. ``make views-check`` reads each
 model with the chip's LEF into a netlist that holds the chip alone, and
 compares every port figure above (setup and hold slack at each input, arrival,
 slack and delay after ``rec_clk`` at each output) with a flat run of the final
 netlist, its SPEF and the working-mode constraints at the same corner. It
-fails on a difference of more than 25 ps. On run 017's views the largest
-difference was 12 ps. The model cannot see that a record register and
+fails on a difference of more than 25 ps. On run 046's views the largest
+difference was 12 ps (``pix_data[3]`` setup slack, fast). The model cannot see that a record register and
 ``rec_clk`` share their clock path, so both runs of the check leave pessimism
 removal off. Its path from ``rst_n`` is not compared, because that constraint
 ignores clock latency, which the model's arcs hold inside.
@@ -382,56 +398,53 @@ ignores clock latency, which the model's arcs hold inside.
 Open items
 ----------
 
-The chip is not signed off. Run 017, the sign-off of release 1.1 under the
-release bars, ended in SIGNOFF FAIL, with 29 groups passed and ``gatesim``
-failed. Setup, hold, recovery and removal passed in both modes at every
-corner, as did DRC, LVS, the static IR drop, ``record`` and every own check,
-the clock arrival check and the strict antenna check included. These items
-stood open after the run:
+The chip is not signed off. Run 046, the whole sign-off of commit 13d4014,
+ended in SIGNOFF OPEN, with 29 groups passed and only the two ring runs of ``gatesim`` open. Setup, hold, recovery and removal passed in both
+modes at every corner, as did crossings, the electrical limits, DRC with the
+kit's extra rules, LVS, the static IR drop and every own check but the clock arrival check (below). These items stand
+open:
 
+* The own clock arrival check of run 046 failed on a clock buffer left
+  without loads by the hanging of gated branches, whose net carries no
+  parasitics; the skew and insertion it measured are within their limits.
+  Commit a99d539 removes such buffers; on its trial layout the check passed
+  (run 046's record), and its whole run has not been made.
 * The test-mode ring runs of the testbench fail on the synthesized and the
   final netlists, because every ring response reads zero. This is a fault of
   the sign-off command's simulator, which keeps ``test_mode & rst_n``, shared by
   the netlist's two reset bypass muxes, in a temporary that it assigns only at
   time zero, so the ring and core resets never release in test mode. Both runs
   are listed in ``signoff/pending``. Under the release bars a pending item
-  counts as failed, so ``gatesim`` failed. The own check ``ring-netlist``
-  stands in for the two runs, and in run 017 it passed on both netlists from
-  all three starts. Runs 014 to 018 used version 1.6d of the sign-off
-  command, whose simulator is still the one with this fault; run 018 tried the
-  two runs once more, and so did run 020, a whole run on a new machine, run
-  023, runs 024, 026, 028, 030, 032, 034, 036, 040 and 042, whole runs, and
-  runs 025, 027, 029, 031, 033 and 037, with the same failure. In runs 021 and 023 the ring run, test-mode
-  phase included, passed on the final netlist with the layout's delays in the
-  four-state simulator.
+  counts as failed. The own check ``ring-netlist`` stands in for the two runs
+  and passed on both netlists from all three starts in run 046. Every whole
+  run from run 014 to run 046 but the stopped run 044 tried the two runs with
+  version 1.6d of the command, with the same failure.
 * Gate-level runs with the final layout's delays (``make timing-sim`` and
-  ``make timing-scan``, runs 032, 034, 036, 040 and 042) cover the bench's ten runs, the two that the
-  bench starts from random register values from a random start too (nine runs
-  from registers at 0 in runs 023, 024, 026, 028 and 030), and the scan
-  shift through the eight chains at 25 MHz with one capture edge, whose bits
-  equal those of the same run without delays: all pass at the slow corner with the
-  longest delays and at the fast corner with the shortest, the ring run's
-  test-mode phase at the tester's 40 ns clock included. The judgement allows
-  setup and hold misses up to 30 ns after a reset assertion. Runs 032 to 042
-  give the same counts of such misses, which in run 032 lie at most
-  10.8 ns after one, and the longest timed path from an assertion through the
-  registers' clears to a register input is 15.5 ns at the slow corner
-  (``make reset-reach``). No test patterns have been
-  generated.
+  ``make timing-scan``, run 046) cover the bench's ten runs, the two that the
+  bench starts from random register values from a random start too, and the
+  scan shift through the eight chains at 25 MHz with one capture edge, whose
+  bits equal those of the same run without delays: all pass at the slow and
+  the fast corner, the ring run's test-mode phase at the tester's 40 ns clock
+  included. The judgement allows setup and hold misses up to 30 ns after a
+  reset assertion, and the longest timed path from an assertion through the
+  registers' clears to a register input is 17.3 ns at the slow corner
+  (``make reset-reach``). No test patterns have been generated.
+* The pixel inputs' setup at the slow corner reads -0.405 ns in the views'
+  flat session and +0.938 ns at the sign-off command (port timing above).
+* Global routing ends 11 tracks over the adjusted capacity on 8 gcell edges
+  (run 046), around the east end of the lower parent-table SRAM, where nets
+  turn round its end; the router reports free tracks on each, and detailed
+  routing is clean.
 * The chip sends at most 0.84 records a frame on the record port and drops the
   rest, counted in RECORDS_DROPPED. While more than about 4.2 flagged clusters
   a frame expire, the label table holds their labels longer than 12 frames
   plus a sweep pass, and fresh labels for other clusters can run short, seen in
   LABELS_EXHAUSTED (specification, label budget; run 027).
-* The sign-off command leaves the kit's extra DRC rules out at a release of over
-  10,000 cells, so run 017 did not run them. Run 019 ran them on release 1.1's
-  layout with ``--only drc``: no marker, beside the Pad.fR markers where a
-  bond pad meets its I/O cell, which the command notes and does not count.
 
-Release 1.0 (commit 20242cf, run 012) had an earlier layout, whose global
-routing ended 8 tracks over the adjusted capacity; release 1.1 has the layout
-of runs 015 to 017, with none over. Its figures in these notes replace those
-of release 1.0.
+Releases 1.0 (commit 20242cf, run 012) and 1.1 (commit 1baf805, run 017) have
+the earlier frame order of the record unit, under which records of clusters
+older than 127 frames go wrong and slow tracks never fire, and their own
+layouts. No release has been made of the current design.
 
 The pad-to-lead bond and the I/O supply current are not given in the
 repository, as stated above.

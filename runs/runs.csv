@@ -55,3 +55,7 @@ run,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 040,sign-off (whole),f9c5959,0.252,0.0,0.119,0,0,1331458,"SIGNOFF OPEN from a clean clone: same final DEF as runs 015 to 017, 020, 024, 026, 028, 030, 032, 034 and 036; only the ring runs open (simulator fault; tried again); the twelve planted faults each fail their bench run; own checks pass, the directed run's new cases on both netlists and with delays at both corners"
 041,"sign-off (--only lock,design,bench,coverage,mutants,faults)",771b317,,,,,,,"a threshold write over a living cluster and a STATUS clear against an event are stated; the directed run checks the first; 12 of 12 faults caught, coverage 100% and 100%, mutants 93% and 100%"
 042,sign-off (whole),8aa9a28,0.252,0.0,0.119,0,0,1331458,"SIGNOFF OPEN from a clean clone: same final DEF as runs 015 to 017, 020, 024, 026, 028, 030, 032, 034, 036 and 040; only the ring runs open (simulator fault; tried again); the twelve planted faults each fail their bench run; own checks pass, the threshold case on both netlists and with delays; a census at the end of the workload run lowered its power figure from 73.41 to 72.31 mW and was taken out again"
+043,"trial layouts (flow to final DEF, --only slack,electrical,parasitics and crossings) and short runs",f84f8ee,0.157,0.0,0.114,4,0,,"records of clusters older than 127 frames went wrong and slow tracks never fired: frame order by age, two bench cases fail the old RTL with 6 errors; first layout of the new RTL at -0.299 ns setup, -0.281 ns shift hold and 2 slew misses; trials E1 to E5 give a slew and load repair after the global-route timing repair, three routed rounds aiming 0.6 ns, shift-mode hold on the routed wires and scan stitching off synchronizer first stages; E5 +0.157 ns, +0.114 ns; the delivered shift-mode constraints now propagate their clocks (read alone: hold -0.152 ns before, +0.081 ns after, trial E3)"
+044,"sign-off (whole, stopped)",cac13e8,0.321,0.0,0.076,13,0,,"stopped after crossings failed: the pixel reset synchronizer's first stage headed scan chain 1 with a lockup latch behind it; 17 other groups had passed"
+045,sign-off (whole),f84f8ee,0.157,0.0,0.114,4,0,1339967,"SIGNOFF OPEN from a clean clone with --record: 29 groups passed, only the ring runs open (simulator fault; tried again), record wrote the new layout's figures; the twelve planted faults each fail their bench run; own checks pass but the clock arrival check: skew 0.748 ns at the slow corner against 0.6, gated branches 0.5 to 0.55 ns late"
+046,sign-off (whole; own checks beside the command),13d4014,0.422,0.0,0.122,11,0,1327838,"SIGNOFF OPEN from a clean clone with --record: 29 groups passed, only the ring runs open (simulator fault; tried again), record wrote the layout's figures; twelve planted faults caught; own checks pass but the clock arrival check, which failed on an unloaded clock buffer left by the gated-branch hanging (skew 0.545 ns slow, 0.225 ns fast, within 0.6); commit a99d539 removes it, judged on a trial only; shift view read alone: hold +0.127 ns against +0.122 ns at the command"
