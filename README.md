@@ -168,8 +168,8 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks, 
 through global and detailed placement with its checks, the equivalence of the
 placed netlist with the RTL, the sign-off command's early check on the placed
 DEF, and the floorplan and scan check, and prints a count of the steps (7 steps,
-about 9 minutes; 8 minutes 49 seconds from a clean clone of commit f84f8ee with an
-empty HOME on the machine of runs 043 to 046). Other targets: `make bench`, `make place`, `make gds`,
+about 9 minutes; 9 minutes 30 seconds from a clean clone of commit f5a2139 with an
+empty HOME on the machine of runs 043 to 046, beside run 046's last own checks). Other targets: `make bench`, `make place`, `make gds`,
 `make views` (GDS, LEF, Liberty at each corner, netlist, SPEF, SDC),
 `make layout-picture`, `make shift-view` (scan-shift timing from the delivered netlist,
 fast SPEF and shift-mode constraints read alone), `make record-stage` (setup slack into the
@@ -182,9 +182,10 @@ current density, scan shift, the views against the flat layout, the ring
 run on both netlists, the strict antenna check with its test, and the ten bench
 runs and the scan shift and capture with the layout's delays with their tests,
 and the reach of a reset assertion against their window;
-about 50 minutes after the sign-off command in run 045, whose DRC with the
-kit's extra rules took 84 minutes; run 046 ran them beside the command's DRC,
-and its flow, sign-off and own checks took 1 hour 50 minutes) and `make
+46 to 50 minutes alone in runs 032 to 042 and 84 minutes in run 045, beside
+run 046's flow and sign-off; the command's DRC with the kit's extra rules took
+84 to 87 minutes in runs 045 and 046, and run 046, with the own checks beside
+the command, took 1 hour 50 minutes from flow to last check) and `make
 model` (the two protocol models, outside CI).
 
 The tools that the project needs, beyond the IHP SG13G2 kit and
