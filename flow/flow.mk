@@ -151,11 +151,11 @@ $(FLOW_FINAL)/$(FLOW_TOP).odb: $(FLOW_RESULTS)/6_final.def flow/def_database.tcl
 # parasitics and constraints
 views: $(FLOW_VIEWS)/$(FLOW_TOP)_typ.lib
 
-$(FLOW_VIEWS)/$(FLOW_TOP)_typ.lib: $(FLOW_GDS) flow/views.tcl constraints/llucmajor_trg_shift.sdc
+$(FLOW_VIEWS)/$(FLOW_TOP)_typ.lib: $(FLOW_GDS) flow/views.tcl flow/spef_views.py flow/layer_rc.tcl constraints/llucmajor_trg_shift.sdc
 	mkdir -p $(FLOW_VIEWS)
 	for corner in slow fast typ; do \
 	  $(flow_stages) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=7_views_$$corner VIEW_CORNER=$$corner \
-	    VIEW_DIR=$(abspath $(FLOW_VIEWS)) VIEW_SDC=$(abspath $(FLOW_SDC)) > /dev/null || exit 1; \
+	    VIEW_DIR=$(abspath $(FLOW_VIEWS)) VIEW_SDC=$(abspath $(FLOW_SDC)) VIEW_SPEF_SCRIPT=$(abspath flow/spef_views.py) > /dev/null || exit 1; \
 	done
 	$(flow_stages) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=7_views_shift VIEW_CORNER=typ \
 	  VIEW_DIR=$(abspath $(FLOW_VIEWS)) VIEW_SHIFT_SDC=$(abspath constraints/llucmajor_trg_shift.sdc) > /dev/null
