@@ -25,10 +25,10 @@ OWN_SLOW_LIBS = $(OWN_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 OWN_FAST_LIBS = $(OWN_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(OWN_KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib $(SRAM_FAST_LIBS)
 
-.PHONY: own-checks clock-arrival hold-buffers current-density scan-shift views-check ring-netlist \
-  antenna-test antenna-strict timing-sim timing-sim-test timing-scan timing-scan-test reset-reach
+.PHONY: own-checks clock-arrival hold-buffers current-density scan-shift views-check views-signoff \
+  ring-netlist antenna-test antenna-strict timing-sim timing-sim-test timing-scan timing-scan-test reset-reach
 
-own-checks: clock-arrival hold-buffers current-density scan-shift views-check ring-netlist antenna-test \
+own-checks: clock-arrival hold-buffers current-density scan-shift views-check views-signoff ring-netlist antenna-test \
   antenna-strict reset-reach timing-sim-test timing-sim timing-scan-test timing-scan
 
 # Clock arrival at every SRAM pin and flop group, one corner a session, merged into a document
@@ -115,6 +115,27 @@ VIEWS_LIBS='$(firstword $(2)) $(OWN_VIEWS)/$(OWN_TOP)_$(1).lib' VIEWS_SDC=$(OWN_
 VIEWS_REFERENCE=$(OWN_OUT)/views/flat_$(1).txt VIEWS_TOLERANCE=$(OWN_VIEWS_TOLERANCE) VIEWS_OUT=$(OWN_OUT)/views \
 $(call own_layout_check,scripts/check_views.tcl,$(OWN_OUT)/views/model_$(1).log)
 grep '^VIEWS' $(OWN_OUT)/views/model_$(1).log
+endef
+
+# Port timing of the delivered views against the sign-off command's, at its slow and fast
+# corners: the final netlist, the delivered SPEF and the working-mode constraints in one
+# session, as the board reads them, and the command's timing table of the same corner. The
+# views come from the flow's extraction and the command extracts afresh; on run 046's
+# database the views of commit b1a7f06 agreed with it within 0.038 ns.
+OWN_VIEWS_SIGNOFF_TOLERANCE ?= 0.05
+
+views-signoff: scripts/check_views_signoff.tcl $(OWN_SDC_FUNC)
+	mkdir -p $(OWN_OUT)/views
+	$(call check_views_signoff,slow,slow_1p08V_125C,$(OWN_VIEW_SLOW_LIBS))
+	$(call check_views_signoff,fast,fast_1p32V_m40C,$(OWN_VIEW_FAST_LIBS))
+
+define check_views_signoff
+VIEWS_CORNER=$(1) VIEWS_LEFS='$(OWN_LEFS)' VIEWS_LIBS='$(3)' VIEWS_SDC=$(OWN_SDC_FUNC) \
+VIEWS_NETLIST=$(OWN_VIEWS)/$(OWN_TOP).v VIEWS_SPEF=$(OWN_VIEWS)/$(OWN_TOP)_$(1).spef \
+VIEWS_SIGNOFF_TABLE=$(OWN_SIGNOFF_OUT)/timing/func/$(2)/sta.tsv VIEWS_TOLERANCE=$(OWN_VIEWS_SIGNOFF_TOLERANCE) \
+VIEWS_OUT=$(OWN_OUT)/views \
+$(call own_layout_check,scripts/check_views_signoff.tcl,$(OWN_OUT)/views/signoff_$(1).log)
+grep '^VIEWS-SIGNOFF' $(OWN_OUT)/views/signoff_$(1).log
 endef
 
 # Ring run of the testbench on the synthesized and the final netlist
