@@ -151,11 +151,19 @@ $(FLOW_FINAL)/$(FLOW_TOP).odb: $(FLOW_RESULTS)/6_final.def flow/def_database.tcl
 # parasitics and constraints
 views: $(FLOW_VIEWS)/$(FLOW_TOP)_typ.lib
 
-$(FLOW_VIEWS)/$(FLOW_TOP)_typ.lib: $(FLOW_GDS) flow/views.tcl flow/spef_views.py flow/layer_rc.tcl constraints/llucmajor_trg_shift.sdc
+$(FLOW_VIEWS)/$(FLOW_TOP)_typ.lib: $(FLOW_GDS) $(FLOW_FINAL)/$(FLOW_TOP).odb flow/views.tcl flow/views_spef.tcl \
+  flow/spef_views.py constraints/llucmajor_trg_shift.sdc
 	mkdir -p $(FLOW_VIEWS)
+	VIEWS_DATABASE=$(FLOW_FINAL)/$(FLOW_TOP).odb VIEWS_RCX_RULES=$(KIT_PLATFORM)/rcx_patterns.rules \
+	  VIEWS_EXTRACTED=$(FLOW_FINAL)/$(FLOW_TOP)_extracted.spef \
+	  openroad -no_init -no_splash -threads 4 -exit flow/views_spef.tcl > $(FLOW_FINAL)/views_spef.log 2>&1 \
+	  || { tail -20 $(FLOW_FINAL)/views_spef.log; exit 1; }
+	python3 flow/spef_views.py $(FLOW_FINAL)/$(FLOW_TOP)_extracted.spef $(FLOW_VIEWS)/$(FLOW_TOP)_slow.spef 1.12
+	python3 flow/spef_views.py $(FLOW_FINAL)/$(FLOW_TOP)_extracted.spef $(FLOW_VIEWS)/$(FLOW_TOP)_fast.spef 0.88
+	python3 flow/spef_views.py $(FLOW_FINAL)/$(FLOW_TOP)_extracted.spef $(FLOW_VIEWS)/$(FLOW_TOP)_typ.spef 1.00
 	for corner in slow fast typ; do \
 	  $(flow_stages) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=7_views_$$corner VIEW_CORNER=$$corner \
-	    VIEW_DIR=$(abspath $(FLOW_VIEWS)) VIEW_SDC=$(abspath $(FLOW_SDC)) VIEW_SPEF_SCRIPT=$(abspath flow/spef_views.py) > /dev/null || exit 1; \
+	    VIEW_DIR=$(abspath $(FLOW_VIEWS)) VIEW_SDC=$(abspath $(FLOW_SDC)) > /dev/null || exit 1; \
 	done
 	$(flow_stages) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=7_views_shift VIEW_CORNER=typ \
 	  VIEW_DIR=$(abspath $(FLOW_VIEWS)) VIEW_SHIFT_SDC=$(abspath constraints/llucmajor_trg_shift.sdc) > /dev/null

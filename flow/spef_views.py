@@ -1,19 +1,18 @@
 #!/usr/bin/env python3
-"""Delivered parasitics of one corner from the extraction of the routed layout.
+"""Delivered parasitics of one corner from the nominal extraction of the final layout.
 
 usage: spef_views.py EXTRACTED.spef DELIVERED.spef CAPACITANCE_FACTOR
 
-Two changes, so that the delivered views time the ports as the sign-off command does:
-
-- The nets from each port to its pad cell lie inside the bond pad and the pad cell, which carry
-  no routed wire; the pad cell's Liberty pin capacitance models them. The extractor counts the
-  pad pin's strips as 1.5 pF more on each of them, against 0.22 pF in the Liberty model, and
-  the sign-off command's extraction holds no parasitics for these nets. They are left out
-  here, so that the timer takes the Liberty pin capacitance alone. A port net that reaches
-  anything other than a pad cell or a bond pad stops the script.
 - Extraction is nominal. The sign-off command's slow corner has 1.12 times the nominal
   capacitance, its fast corner 0.88 times and its typical corner 1.00, with resistance
   unchanged; the factor given scales every capacitance, coupling included.
+- The nets from each port to its pad cell lie inside the bond pad and the pad cell and carry
+  no routed wire; the pad cell's Liberty pin capacitance models them. The extraction of the
+  final DEF's database writes no parasitics for them, as the sign-off command's does not,
+  while the layout tool's own extraction of its database counts the pad pin's strips as
+  1.52 pF more on each. Any such net in the input is left out, so that the timer takes the
+  Liberty pin capacitance alone; one that reaches anything other than a pad cell or a bond
+  pad stops the script.
 """
 
 import re
@@ -89,8 +88,8 @@ def main():
             block.append(line)
         if block is not None:
             sys.exit("%s: the last net has no *END" % source)
-    if dropped == 0 or kept == 0:
-        sys.exit("%s: %d nets kept and %d port nets left out; expected both" % (source, kept, dropped))
+    if kept == 0:
+        sys.exit("%s: no net" % source)
     print("SPEF %s: %d nets, capacitance x %g; %d port nets to pads left to the pads' Liberty models"
           % (target, kept, factor, dropped))
 

@@ -11,9 +11,6 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(RESULTS_DIR)/6_final.odb
-# The flow's layer values, whose via resistances are the technology LEF's; the command writes
-# them into the database, and the extraction takes them from there.
-source $::env(LAYER_PARASITICS_FILE)
 
 # Scan shift constraints in a session of their own, read with the tree built and written
 # out, so that the delivered file propagates its clocks like the working-mode one
@@ -22,16 +19,8 @@ if {[info exists ::env(VIEW_SHIFT_SDC)]} {
   read_sdc $::env(VIEW_SHIFT_SDC)
   write_sdc -no_timestamp $out/${top}_shift.sdc
 } else {
-  # Parasitics
-  # The extraction is nominal. The delivered file of each corner has the sign-off command's
-  # capacitance for it and leaves the nets from the ports to the pads to the pads' Liberty
-  # models (flow/spef_views.py says why).
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set extracted $::env(RESULTS_DIR)/7_views_${corner}_extracted.spef
-  write_spef $extracted
-  set factor [dict get {slow 1.12 fast 0.88 typ 1.00} $corner]
-  puts [exec python3 $::env(VIEW_SPEF_SCRIPT) $extracted $out/${top}_$corner.spef $factor]
+  # Parasitics of the corner, written before this session by flow/views_spef.tcl and
+  # flow/spef_views.py
   read_spef $out/${top}_$corner.spef
 
   # Timing model from the working mode's constraints with the tree built
