@@ -120,9 +120,10 @@ endef
 # Port timing of the delivered views against the sign-off command's, at its slow and fast
 # corners: the final netlist, the delivered SPEF and the working-mode constraints in one
 # session, as the board reads them, and the command's timing table of the same corner. The
-# views come from the flow's extraction and the command extracts afresh; on run 046's
-# database the views of commit b1a7f06 agreed with it within 0.038 ns.
-OWN_VIEWS_SIGNOFF_TOLERANCE ?= 0.05
+# views' parasitics come from the same extraction of the final DEF as the command's, scaled to
+# each corner as the command does; on run 047's layout they agreed within 0.011 ns (slow) and
+# 0.004 ns (fast), and the tolerance is that of views-check.
+OWN_VIEWS_SIGNOFF_TOLERANCE ?= 0.025
 
 views-signoff: scripts/check_views_signoff.tcl $(OWN_SDC_FUNC)
 	mkdir -p $(OWN_OUT)/views
