@@ -10,9 +10,8 @@ scan test, power and the hand-off views. The pins and registers themselves are
 specified in the interface description (title "Llucmajor-TRG interface",
 section "Pins"), and the function in the specification.
 
-Figures name the run that made them. Those of the layout come from run 046,
-the whole sign-off of commit 13d4014, the first layout with the record unit's
-frame order by age; a figure of an earlier layout says so. A figure that the
+Figures name the run that made them. Those of the layout come from run 048,
+the whole sign-off of commit 5358971; a figure of an earlier layout says so. A figure that the
 repository and the reports do not give is marked as not given, and a derived
 figure shows how it was derived.
 
@@ -122,21 +121,21 @@ sign-off use the I/O cells' characterization at 3.3 V typical (3.0 V slow, 3.6
 V fast), so IOVDD is taken as 3.3 V nominal. Every supply pad of one kind must
 be connected, because the grid and the pad ring were judged with all of them.
 
-The sign-off power run on the final netlist gave 74.6 mW at the typical corner
+The sign-off power run on the final netlist gave 74.5 mW at the typical corner
 on the testbench's sustained workload. Of that, 8.67 mW is in the pad cells
-and 65.92 mW in the core, which is the power that the static IR-drop run spread
-over the VDD grid. The core current is therefore 65.92 mW / 1.2 V = 54.94 mA,
+and 65.87 mW in the core, which is the power that the static IR-drop run spread
+over the VDD grid. The core current is therefore 65.87 mW / 1.2 V = 54.89 mA,
 returned on VSS. The IR-drop outputs give currents per grid segment and not per
 pad, so the split between the pads is not given. Spread evenly it is 6.9 mA
 per pad. The largest single grid current the solver reported is 8.80 mA on VDD
-and 9.78 mA on VSS. The static drop was 0.44% (5.31 mV) on VDD and 0.40% (4.83
+and 9.78 mA on VSS. The static drop was 0.44% (5.33 mV) on VDD and 0.40% (4.85
 mV) on VSS against 3%.
 
 ======================================  ==========  ======================================
 supply                                  pairs       current at the workload
 ======================================  ==========  ======================================
-VDD and VSS (core, SRAM array)          8           54.94 mA in all, 6.9 mA a pair on
-                                                    average (run 046 power and IR runs)
+VDD and VSS (core, SRAM array)          8           54.89 mA in all, 6.9 mA a pair on
+                                                    average (run 048 power and IR runs)
 IOVDD and IOVSS (pad cells and loads)   4           not given by the sign-off; see below
 ======================================  ==========  ======================================
 
@@ -165,15 +164,14 @@ ring_clk    10 MHz        board, lead 65                    ring sampled on risi
 
 ``core_clk`` enters at the south-west corner and is balanced across the whole
 core. From its pad the latest flip-flop or SRAM clock pin is reached after
-2.600 ns at the slow corner and 1.077 ns at the fast one (limit 3.5 ns). The
-skew over the flip-flops and the sampling times of the SRAM ports is 0.225 ns
-at the fast corner and 0.545 ns at the slow one, within the 0.6 ns limit. At
-the slow corner it spans from 2.054 ns at the earliest flip-flops of the label
-table and the labeler to 2.600 ns at the latest of the merge unit
+2.560 ns at the slow corner and 1.064 ns at the fast one (limit 3.5 ns). The
+skew over the flip-flops and the sampling times of the SRAM ports is 0.230 ns
+at the fast corner and 0.520 ns at the slow one, within the 0.6 ns limit. At
+the slow corner it spans from 2.040 ns at the earliest flip-flops of the
+labeler and the merge unit to 2.560 ns at the latest of the merge unit
 (``u_core.u_merge``). The full table is generated into "Clock arrival of
 core_clk" by ``make clock-arrival``; the copy in the repository was made in
-run 046, whose measurement also reported a clock buffer left without loads
-(and so without parasitics), which commit a99d539 removes.
+run 048.
 
 ``pix_clk`` and ``ring_clk`` are asynchronous to ``core_clk``. ``pix_clk`` may
 stop between frames, but the chip takes a beat in only at the edge after the
@@ -189,42 +187,42 @@ Port timing at the board
 The constraints budget every port from its own clock's edge at the chip's
 pads, with 10 pF on each output and a board driver like ``sg13g2_buf_4`` on
 each input. The table gives the budgets and what the final layout makes of
-them. The chip figures come from ``make views-check`` on the views of run 046's
-layout (the flow's own extraction, pessimism removal off), worst over the pins
-of each port and over the corners.
+them. The chip figures come from ``make views-check`` on the delivered views
+of run 048's layout (final netlist, SPEF and working-mode constraints,
+pessimism removal off), worst over the pins of each port and over the
+corners. ``make views-signoff`` times the same views with pessimism removal
+on, as the sign-off command does, and finds them within 11 ps of the
+command's timing at every compared port endpoint, at the slow and the fast
+corner.
 
 ============================================  ==============================  ====================================
-port                                          budget at the pads              chip, run 046 layout
+port                                          budget at the pads              chip, run 048 layout
 ============================================  ==============================  ====================================
-``pix_data``, ``pix_frame``                   change 1.0 ns to 4.0 ns after   setup slack -0.405 ns (slow), hold
-                                              ``pix_clk`` rises, captured on  slack 2.056 ns (typical) and 1.680
+``pix_data``, ``pix_frame``                   change 1.0 ns to 4.0 ns after   setup slack 1.037 ns (slow), hold
+                                              ``pix_clk`` rises, captured on  slack 2.099 ns (typical) and 1.677
                                               the next rising edge            ns (fast)
-``rec_data``, ``rec_valid``, ``rec_trigger``  change after ``rec_clk`` rises  change 2.55 to 4.88 ns after the
-                                              and are valid 6.0 ns before     ``rec_clk`` edge (slow), 1.40 to
-                                              the next rising edge, into 10   3.09 ns (typical), 0.85 to 2.13 ns
-                                              pF                              (fast), setup slack 2.42 ns, hold
-                                                                              slack 0.35 ns
-``ring_din``, ``ring_latch``                  change 0 ns to 45 ns after      setup slack 44.76 ns (slow), hold
-                                              ``ring_clk`` rises              slack 0.62 ns (fast)
-``ring_dout``                                 valid 50 ns after ``ring_clk``  changes 5.94 ns (fast) to 15.72 ns
+``rec_data``, ``rec_valid``, ``rec_trigger``  change after ``rec_clk`` rises  change 3.08 to 4.95 ns after the
+                                              and are valid 6.0 ns before     ``rec_clk`` edge (slow), 1.66 to
+                                              the next rising edge, into 10   3.14 ns (typical), 0.97 to 2.16 ns
+                                              pF                              (fast), setup slack 2.53 ns, hold
+                                                                              slack 0.56 ns
+``ring_din``, ``ring_latch``                  change 0 ns to 45 ns after      setup slack 46.51 ns (slow), hold
+                                              ``ring_clk`` rises              slack 0.72 ns (fast)
+``ring_dout``                                 valid 50 ns after ``ring_clk``  changes 4.92 ns (fast) to 13.64 ns
                                               rises, into 10 pF               (slow) after the ``ring_clk`` edge
 ============================================  ==============================  ====================================
 
 Each setup and hold slack already includes the constraints' clock uncertainty
 (3% of the period for setup, 50 ps for hold) and the 5% on-chip variation.
-By these figures the pixel inputs must arrive by 4.0 - 0.405 = 3.595 ns after
-the ``pix_clk`` edge at the pad, 0.405 ns inside the budget, and may change as
-early as 0.680 ns before the edge (1.0 - 1.680 ns). The sign-off command, with its own extraction and the same
-constraints, reads the worst pixel setup at +0.938 ns at the slow corner and
-so finds the budget met; the two sessions differed by about as much on
-release 1.1's layout (+1.106 ns here against +2.346 ns at the command, run
-043), and the cause of that difference has not been found. The pixel inputs
-lost about 1.4 ns of setup against release 1.1 to the shift-mode hold repair
-on the routed wires, which delays the tester's inputs into the pixel
-registers. The board samples the record outputs on the rising edge of
-``rec_clk`` that follows the edge they changed after, so the board has
-14.815 - 4.88 = 9.93 ns of setup and 0.85 ns of hold, less its own trace skew
-between ``rec_clk`` and the data. ``rst_n`` has no board budget: its path to the reset
+By these figures the pixel inputs meet their budget with 1.037 ns to spare:
+they may arrive as late as 5.037 ns after the ``pix_clk`` edge at the pad and
+change as early as 0.677 ns before it (1.0 - 1.677 ns). The sign-off command
+reads the same worst pixel setup, +1.037 ns at the slow corner
+(``pix_data[16]``), and a worst pixel hold of +1.675 ns at the fast corner.
+The board samples the record outputs on the rising edge of ``rec_clk`` that
+follows the edge they changed after, so the board has 14.815 - 4.95 =
+9.86 ns of setup and 0.97 ns of hold, less its own trace skew between
+``rec_clk`` and the data. ``rst_n`` has no board budget: its path to the reset
 synchronizers is held to one core period.
 
 Resets
@@ -298,7 +296,7 @@ chain  scan in (lead)      scan out (lead)      flip-flops   lockup latches
 =====  ==================  ===================  ===========  ==============
 
 The lengths and latches are those that the own scan-shift check traced and
-shifted on run 046's final netlist (9,096 flip-flops, no wrong bit). Each chain
+shifted on run 048's final netlist (9,096 flip-flops, no wrong bit). Each chain
 starts on a flip-flop of the pixel tree, and no chain passes from a
 synchronizer's first stage to anything but its second stage. Where a chain passes from one clock
 tree into another, a lockup latch follows the last flip-flop of the first tree
@@ -316,7 +314,7 @@ directly. The shift through all eight chains and one capture were simulated on
 the final netlist with the layout's delays at the slow and fast corners, inputs
 changing 20 ns after each edge and outputs read 20 ns after it: no timing check
 failed, and the captured bits equalled those of the same run without delays
-(run 046, ``make timing-scan``). The registers behind the SRAMs' read ports
+(run 048, ``make timing-scan``). The registers behind the SRAMs' read ports
 captured unknown bits there, because that run writes no SRAM word before it
 reads one.
 
@@ -330,22 +328,22 @@ it never reads a word that has not been written since reset.
 Power
 -----
 
-The sign-off power run of run 046 gave 74.6 mW at the typical corner (1.2 V,
+The sign-off power run of run 048 gave 74.5 mW at the typical corner (1.2 V,
 25 C) on the testbench's sustained workload, against the specification's
 estimate of about 90 mW. It splits as follows.
 
 =====================  =========  =====================  =========
 by kind                mW         by group               mW
 =====================  =========  =====================  =========
-internal               55.14      sequential             41.10
-switching              19.44      clock                  18.12
+internal               55.12      sequential             41.10
+switching              19.41      clock                  18.05
 leakage                0.02       pad cells              8.67
                                   SRAM macros            4.75
-                                  combinational          1.95
-total                  74.60      total                  74.60
+                                  combinational          1.97
+total                  74.54      total                  74.54
 =====================  =========  =====================  =========
 
-Each figure is rounded to 0.01 mW, so the groups add to 74.59.
+Each figure is rounded to 0.01 mW, so the kinds add to 74.55.
 
 No power figure is given at the slow or fast corner, nor for the scan test.
 
@@ -373,12 +371,28 @@ file                             contents
 Both constraint files are written from the routed database with the clock
 tree built, so each propagates its clocks when read alone.
 
+The parasitics come from one nominal extraction of the database built from
+the final DEF, with the kit's extraction rules and the technology LEF's via
+resistances, as the sign-off command extracts it. The slow corner's file
+carries 1.12 times the extracted capacitance, the fast corner's 0.88 times
+and the typical corner's 1.00, resistance unchanged, as the command's corners
+do. The 43 nets from the signal ports to their pad cells carry no
+parasitics: they have no routed wire, lie inside the bond pad and the pad
+cell, and the pad cell's Liberty pin capacitance (0.22 pF at the slow corner
+for ``sg13g2_IOPadIn``) models them. ``make views-signoff`` reads the final
+netlist, each corner's SPEF and the working-mode constraints into one
+session, as the board does, and compares every row of the command's timing
+table that starts at a timed input or ends at a timed output with the worst
+path between the same two points; it fails on a difference of more than
+25 ps. On run 048's views the largest difference was 11 ps
+(``pix_data[19]`` hold slack, slow) and 4 ps at the fast corner.
+
 The timing models are written from the working-mode constraints with the
 clock tree in place, each corner in a session of its own with only that
 corner's libraries loaded, since with several corners loaded a model takes
-the slow corner's clock-to-output at the fast one too. In run 046's views the
+the slow corner's clock-to-output at the fast one too. In run 048's views the
 clock-to-output from ``core_clk`` to ``rec_data[0]`` at the smallest load of
-the tables is 9.884 ns slow, 6.137 ns typical and 4.164 ns fast. The
+the tables is 10.191 ns slow, 6.210 ns typical and 4.145 ns fast. The
 constraints give every input the board's driving cell; on release 1.1's
 layout run 018 wrote the slow and fast models again without it, and every
 number equalled run 017's to the last printed digit, so the models' arcs do
@@ -389,8 +403,8 @@ model with the chip's LEF into a netlist that holds the chip alone, and
 compares every port figure above (setup and hold slack at each input, arrival,
 slack and delay after ``rec_clk`` at each output) with a flat run of the final
 netlist, its SPEF and the working-mode constraints at the same corner. It
-fails on a difference of more than 25 ps. On run 046's views the largest
-difference was 12 ps (``pix_data[3]`` setup slack, fast). The model cannot see that a record register and
+fails on a difference of more than 25 ps. On run 048's views the largest
+difference was 8 ps (``rec_data[4]`` setup slack, slow). The model cannot see that a record register and
 ``rec_clk`` share their clock path, so both runs of the check leave pessimism
 removal off. Its path from ``rst_n`` is not compared, because that constraint
 ignores clock latency, which the model's arcs hold inside.
@@ -398,17 +412,13 @@ ignores clock latency, which the model's arcs hold inside.
 Open items
 ----------
 
-The chip is not signed off. Run 046, the whole sign-off of commit 13d4014,
-ended in SIGNOFF OPEN, with 29 groups passed and only the two ring runs of ``gatesim`` open. Setup, hold, recovery and removal passed in both
-modes at every corner, as did crossings, the electrical limits, DRC with the
-kit's extra rules, LVS, the static IR drop and every own check but the clock arrival check (below). These items stand
+The chip is not signed off. Run 048, the whole sign-off of commit 5358971,
+ended in SIGNOFF OPEN, with 29 groups passed and only the two ring runs of
+``gatesim`` open. Setup, hold, recovery and removal passed in both modes at
+every corner, as did crossings, the electrical limits, DRC with the kit's
+extra rules, LVS, the static IR drop and every own check. These items stand
 open:
 
-* The own clock arrival check of run 046 failed on a clock buffer left
-  without loads by the hanging of gated branches, whose net carries no
-  parasitics; the skew and insertion it measured are within their limits.
-  Commit a99d539 removes such buffers; on its trial layout the check passed
-  (run 046's record), and its whole run has not been made.
 * The test-mode ring runs of the testbench fail on the synthesized and the
   final netlists, because every ring response reads zero. This is a fault of
   the sign-off command's simulator, which keeps ``test_mode & rst_n``, shared by
@@ -416,25 +426,23 @@ open:
   time zero, so the ring and core resets never release in test mode. Both runs
   are listed in ``signoff/pending``. Under the release bars a pending item
   counts as failed. The own check ``ring-netlist`` stands in for the two runs
-  and passed on both netlists from all three starts in run 046. Every whole
-  run from run 014 to run 046 but the stopped run 044 tried the two runs with
+  and passed on both netlists from all three starts in run 048. Every whole
+  run from run 014 to run 048 but the stopped run 044 tried the two runs with
   version 1.6d of the command, with the same failure.
 * Gate-level runs with the final layout's delays (``make timing-sim`` and
-  ``make timing-scan``, run 046) cover the bench's ten runs, the two that the
+  ``make timing-scan``, run 048) cover the bench's ten runs, the two that the
   bench starts from random register values from a random start too, and the
   scan shift through the eight chains at 25 MHz with one capture edge, whose
   bits equal those of the same run without delays: all pass at the slow and
   the fast corner, the ring run's test-mode phase at the tester's 40 ns clock
   included. The judgement allows setup and hold misses up to 30 ns after a
   reset assertion, and the longest timed path from an assertion through the
-  registers' clears to a register input is 17.3 ns at the slow corner
+  registers' clears to a register input is 17.6 ns at the slow corner
   (``make reset-reach``). No test patterns have been generated.
-* The pixel inputs' setup at the slow corner reads -0.405 ns in the views'
-  flat session and +0.938 ns at the sign-off command (port timing above).
-* Global routing ends 11 tracks over the adjusted capacity on 8 gcell edges
-  (run 046), around the east end of the lower parent-table SRAM, where nets
-  turn round its end; the router reports free tracks on each, and detailed
-  routing is clean.
+* ``make views-signoff`` does not compare the setup of ``ring_din`` nor the
+  hold of ``ring_latch``, because no endpoint of the sign-off command's timing
+  table has its worst path of that kind from them; it prints the views' own
+  figures for the two.
 * The chip sends at most 0.84 records a frame on the record port and drops the
   rest, counted in RECORDS_DROPPED. While more than about 4.2 flagged clusters
   a frame expire, the label table holds their labels longer than 12 frames

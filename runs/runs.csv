@@ -59,3 +59,5 @@ run,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 044,"sign-off (whole, stopped)",cac13e8,0.321,0.0,0.076,13,0,,"stopped after crossings failed: the pixel reset synchronizer's first stage headed scan chain 1 with a lockup latch behind it; 17 other groups had passed"
 045,sign-off (whole),f84f8ee,0.157,0.0,0.114,4,0,1339967,"SIGNOFF OPEN from a clean clone with --record: 29 groups passed, only the ring runs open (simulator fault; tried again), record wrote the new layout's figures; the twelve planted faults each fail their bench run; own checks pass but the clock arrival check: skew 0.748 ns at the slow corner against 0.6, gated branches 0.5 to 0.55 ns late"
 046,sign-off (whole; own checks beside the command),13d4014,0.422,0.0,0.122,11,0,1327838,"SIGNOFF OPEN from a clean clone with --record: 29 groups passed, only the ring runs open (simulator fault; tried again), record wrote the layout's figures; twelve planted faults caught; own checks pass but the clock arrival check, which failed on an unloaded clock buffer left by the gated-branch hanging (skew 0.545 ns slow, 0.225 ns fast, within 0.6); commit a99d539 removes it, judged on a trial only; shift view read alone: hold +0.127 ns against +0.122 ns at the command"
+047,sign-off (whole; own checks beside the command),5c45d5e,0.382,0.0,0.121,0,0,1329300,"SIGNOFF OPEN from a clean clone with --record: 29 groups passed, only the ring runs open (simulator fault; tried again); final DEF that of trial E7 (unloaded clock buffers removed); every own check passed, the clock arrival check too (skew 0.520 ns slow, 0.230 ns fast); views-signoff on the views extracted by the layout tool: +0.058 ns at rec_data[7] against 0.05 ns, failed; the extraction of the final DEF's database matched the command's and passed within 0.011 ns; global routing's last count 1 track on 1 edge, none after the timing repair"
+048,sign-off (whole; own checks beside the command),5358971,0.382,0.0,0.121,0,0,1329300,"SIGNOFF OPEN from a clean clone with --record: 29 groups passed, only the ring runs open (simulator fault; tried again); layout that of run 047; every own check passed; the views' SPEF from the extraction of the final DEF's database: views-signoff within 0.011 ns (slow) and 0.004 ns (fast) of the command; pixel inputs setup +1.037 ns (slow), hold +1.675 ns (fast) by the command, +1.037 and +1.677 ns by the views; shift view read alone: hold +0.122 ns against +0.121 ns"
