@@ -1,5 +1,5 @@
 Run 048: a whole sign-off with the views' parasitics from the final DEF's extraction
-===================================================================================
+====================================================================================
 
 Run 048 ran the steps of ``make signoff`` on 2026-12-26 from a clean clone of
 commit 5358971 with an empty build folder: ``make gds views`` (21:15:58 to
