@@ -155,7 +155,7 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks, 
 through global and detailed placement with its checks, the equivalence of the
 placed netlist with the RTL, the sign-off command's early check on the placed
 DEF, and the floorplan and scan check, and prints a count of the steps (7 steps,
-about 9 minutes; 10 minutes 15 seconds from a clean clone of commit 9db6408 with an empty HOME, beside the end of run 048's own checks). Other targets: `make bench`, `make place`, `make gds`,
+about 9 minutes; 10 minutes 15 seconds from a clean clone of commit 9db6408 with an empty HOME, on the machine of runs 047 and 048, with nothing else running). Other targets: `make bench`, `make place`, `make gds`,
 `make views` (GDS, LEF, Liberty at each corner, netlist, SPEF, SDC),
 `make layout-picture`, `make shift-view` (scan-shift timing from the delivered netlist,
 fast SPEF and shift-mode constraints read alone), `make record-stage` (setup slack into the
